@@ -10,13 +10,22 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "bamberg_mxu_tb",
     "instance": "dut.u_tile_0",
     "files": [
+      "tb/models/fakeram_256x64.sv",
       "rtl/mxu_sram.sv",
       "rtl/mxu_load.sv",
       "rtl/mxu_sequencer.sv",
@@ -27,15 +36,38 @@
       "tb/bamberg_mxu_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=first_update",
+      "+test=pacing",
+      "+test=pairing",
+      "+test=resets",
+      "+test=seed_resets",
+      "+test=ring",
+      "+test=short_k"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/mxu_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/mxu_tile/config.mk", "sdc": ["constraints/mxu_tile.func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mxu_tile/config.mk",
+    "sdc": [
+      "constraints/mxu_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -1,0 +1,123 @@
+===========================
+bamberg-mxu design review
+===========================
+
+The plan was reviewed against the requirements before design work began, by reading
+only. Concrete cases were worked through it on ordinary operation, on limits and errors,
+and on the area, timing, clock and power budgets, and only faults shown with a failing case
+were kept (R1 to R12). Three further faults (C1 to C3) were found later by reading the
+plan against the same cases. The specification carries every fix below. Bench
+runs are named as in the testbench, and scripts by their check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - A product whose first update was zero or NaN inherited the previous product's
+       exponent or NaN flag. After 0x7E·0x7E, a zero then fifteen 1.0·1.0 updates gave 0x00
+       instead of 0x52, and swap changed the result.
+     - high
+     - The first update starts from S = 0, L = −29 and a clear flag.
+     - first_update, model tests
+   * - R2
+     - The gather ORed fixed groups of four tiles, which serves row order only. Column
+       beat 5 needs tiles from four byte groups.
+     - high
+     - Each 32-bit group selects the OR of its tile column (row order) or of its tile row
+       (column order).
+     - random, column order with and without swap
+   * - R3
+     - A registered bank release lost a cycle per product at K = 16, and a rise in K idled
+       the array, so a mixed workload could never reach 1.000.
+     - high
+     - The bank frees in the cycle of its last read, and the two-beat skid lets the next
+       fill write one cycle later. The cost K2 − K1 of a rise is inherent with single-port
+       SRAMs and is stated, and the workload holds each K as a sustained run.
+     - workload, flow (K = 16 ping-pong, rise in K, slow load stream)
+   * - R4
+     - At K = 16 a FIFO of about 12 rows held the last update one or two cycles per
+       product.
+     - medium
+     - 16 rows, derived from the drain pipeline (8 unread, 6 in flight, head, credit
+       return).
+     - workload at K = 16, flow (``res_ready`` low at every phase)
+   * - R5
+     - A toggle handshake with separate resets let ``ring_rst_n`` alone load tile 0 with the
+       default seed, and ``rst_n`` alone reload the last tile after release.
+     - high
+     - Four-phase level handshake, load only on a rising request with the acknowledge low,
+       request cleared by a ring reset without an edge, acknowledge following the request
+       during ``rst_n``, seed and tile in a holding register.
+     - seeds, resets
+   * - R6
+     - A registered ``scan_en`` in the tile shifted its own pattern into SE and TE pins and
+       corrupted all four tile chains.
+     - high
+     - ``clk`` and ``scan_en`` are not registered at the tile, and no SE or TE pin is driven
+       by a flop.
+     - scan shift, floorplan check
+   * - R7
+     - Without framing a ring reset in mid-packet left downstream nodes one word off for
+       good, and a data word could be read as a header.
+     - medium
+     - A packet is three consecutive valid words after an idle cycle. Other runs are
+       dropped, and after a ring reset the node waits for an idle cycle.
+     - ring
+   * - R8
+     - With strict alternation of fills, a second command naming bank 1 and the next fill
+       waiting for bank 0 hung both ports until reset.
+     - medium
+     - Superseded by the pairing of fill n with command n (C1), under which a fill goes to
+       its own command's bank.
+     - pairing (watchdog)
+   * - R9
+     - A taken read left the node with hop count 0, so every later node took it again.
+     - medium
+     - A taken request leaves as a response, and responses pass unchanged.
+     - ring
+   * - R10
+     - The spine's north end (about 77 x 24 um) could not hold the network, gather, swap and
+       FIFO at a usable density.
+     - medium
+     - The SRAM stack starts at the south edge, the E3 registers move to the channels
+       beside their tiles, and the FIFO and result registers move to the strip under the
+       notch.
+     - trial placement record in runs/
+   * - R11
+     - A top tree balanced to the tile clock pins clocked tile registers about 85 ps late,
+       leaving about 50 ps of hold to repair at FF in the narrow channels.
+     - medium
+     - The top tree aims each tile clock pin at the top latency less the tile insertion
+       delay from its Liberty view.
+     - flat timing
+   * - R12
+     - 20 elements per tile need 160-bit rows, more than the buffers, beats and SRAMs
+       provide.
+     - low
+     - 20 is excluded, and the tile is fixed at 4x4 (C2).
+     - trial placement record in runs/
+   * - C1
+     - Which operands a command used depended on the timing between the load and command
+       ports. A first command naming bank 1 hung or took the next fill.
+     - high
+     - Fill n pairs with command n and is written into the bank that command names.
+     - pairing, flow
+   * - C2
+     - A 12-element tile cannot compute swapped products, because activations 12 to 15
+       have no column.
+     - high
+     - The tile is fixed at 4x4.
+     - random, both operand orders
+   * - C3
+     - Truncating a negative product had two readings (shift the magnitude, or the two's
+       complement value), giving −56 or 0 in a cancellation case.
+     - high
+     - The product is made two's complement first and then shifted arithmetically, so the
+       case gives −56 (code 0xA8).
+     - edges, model tests

@@ -1,0 +1,544 @@
+======================
+bamberg-mxu interface
+======================
+
+The slice talks to the core through three valid/ready streams on ``clk`` (load, command
+and result) and one hop of the core's register ring on ``ring_clk``. Every functional
+input is captured by a register near its pin, and every functional output is driven by a
+register. The number format, the grid and the pipeline are given in the specification.
+
+
+Ports
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 1.25 ns
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, active low, held at least 4 cycles
+   * - ``ld_valid``
+     - in
+     - 1
+     - ``clk``
+     - load beat offered
+   * - ``ld_ready``
+     - out
+     - 1
+     - ``clk``
+     - load skid has room
+   * - ``ld_last``
+     - in
+     - 1
+     - ``clk``
+     - last beat of a fill
+   * - ``ld_data``
+     - in
+     - 256
+     - ``clk``
+     - one activation column and one weight row
+   * - ``cmd_valid``
+     - in
+     - 1
+     - ``clk``
+     - command offered
+   * - ``cmd_ready``
+     - out
+     - 1
+     - ``clk``
+     - command queue has room
+   * - ``cmd_data``
+     - in
+     - 32
+     - ``clk``
+     - command word
+   * - ``res_valid``
+     - out
+     - 1
+     - ``clk``
+     - result beat offered
+   * - ``res_ready``
+     - in
+     - 1
+     - ``clk``
+     - vector unit takes the beat
+   * - ``res_last``
+     - out
+     - 1
+     - ``clk``
+     - beat 15 of a product
+   * - ``res_data``
+     - out
+     - 128
+     - ``clk``
+     - one output row or column
+   * - ``ring_clk``
+     - in
+     - 1
+     -
+     - ring clock, 5.0 ns, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring reset, active low, held at least 2 cycles
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - ``ring_clk``
+     - ring word present
+   * - ``ring_in_data``
+     - in
+     - 16
+     - ``ring_clk``
+     - ring word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - ``ring_clk``
+     - ring word present
+   * - ``ring_out_data``
+     - out
+     - 16
+     - ``ring_clk``
+     - ring word
+   * - ``scan_en``
+     - in
+     - 1
+     - both, ``shift`` mode
+     - scan shift enable, low in ``func`` mode
+   * - ``scan_in``
+     - in
+     - 17
+     - ``clk`` (bits 0 to 15), ``ring_clk`` (bit 16)
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 17
+     - ``clk`` (bits 0 to 15), ``ring_clk`` (bit 16)
+     - scan chain outputs, tied low in the RTL and stitched after placement
+
+
+Streams
+=======
+
+A transfer takes place at a rising ``clk`` edge at which valid and ready are both high.
+
+- ``ld_ready`` and ``cmd_ready`` are registered and never depend on the valid input in
+  the same cycle.
+- ``res_valid`` does not depend on ``res_ready``. Once it is high it stays high, and
+  ``res_data`` and ``res_last`` stay stable, until the beat is taken.
+- The slice takes an input beat only in a cycle with ready high and places no other
+  requirement on the valid inputs. Sources should still hold a beat until it is taken,
+  as is usual for the protocol.
+
+Load port
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - bits
+     - content
+   * - ``ld_data[8i+7:8i]``, i = 0 to 15
+     - activation column, byte i is row i
+   * - ``ld_data[128+8j+7:128+8j]``, j = 0 to 15
+     - weight row, byte j is column j
+   * - ``ld_last``
+     - this beat ends the fill
+
+Beat k of a fill is written to address k of the bank. A fill ends with the beat that
+carries ``ld_last`` or with its 256th beat, and its length (1 to 256) is kept with the
+bank. A beat after the 256th without ``ld_last`` starts the next fill.
+
+The load port has a skid of two beats, and ``ld_ready`` is low when the skid is full or
+``rst_n`` is low. Beats leave the skid at one per cycle once their fill's command has been
+accepted and its bank is empty.
+
+Command port
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - bits
+     - field
+   * - ``[7:0]``
+     - K − 1, so K is 1 to 256
+   * - ``[8]``
+     - bank
+   * - ``[9]``
+     - swap, 1 = X takes the weight row and Y the activation column
+   * - ``[10]``
+     - rounding, 0 = nearest even, 1 = stochastic
+   * - ``[11]``
+     - drain order, 0 = rows, 1 = columns
+   * - ``[31:12]``
+     - must be zero, ignored
+
+The queue holds two commands whose products have not started. ``cmd_ready`` is low when
+it is full or ``rst_n`` is low. The n-th fill since reset pairs with the n-th command since
+reset and is written into the bank that command names.
+
+Result port
+-----------
+
+Every product gives 16 beats, n = 0 to 15, in order. Products leave in command order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - order
+     - beat n
+   * - rows
+     - ``res_data[8j+7:8j]`` = G[n][j], grid row n
+   * - columns
+     - ``res_data[8i+7:8i]`` = G[i][n], grid column n
+   * - both
+     - ``res_last`` high on beat 15 only
+
+Without swap G = C, so row order gives rows of C and column order its columns. With swap
+G = Cᵀ.
+
+
+Register ring
+=============
+
+The ring carries 16-bit words with no back-pressure. The node takes a word in every cycle
+in which ``ring_in_valid`` is high.
+
+Packets
+-------
+
+A packet is exactly three consecutive valid words after at least one idle cycle
+(``ring_in_valid`` low). A valid run of any other length is dropped and not forwarded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - word
+     - content
+   * - 0
+     - header
+   * - 1
+     - data[15:0]
+   * - 2
+     - data[31:16]
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - header bits
+     - field
+   * - ``[15]``
+     - response, 0 = request
+   * - ``[14]``
+     - write, 0 = read
+   * - ``[13:8]``
+     - hop count
+   * - ``[7:0]``
+     - register address
+
+The node acts on a packet as follows.
+
+- A request with hop count 0 is taken. A write updates the register, and a read places
+  the register value in the two data words. The packet leaves as a response (bit 15 set)
+  with the other header fields unchanged, and a write leaves with its data echoed.
+- A request with a nonzero hop count leaves with the count decremented by one.
+- A response leaves unchanged.
+
+A slice therefore needs no address straps. Its position on the ring is the hop count that
+the controller writes.
+
+The node decides on a packet in the cycle after the idle cycle that follows its third
+word. A packet leaves as three consecutive words followed by at least one idle cycle, and
+its header appears on ``ring_out_data`` five ring cycles after it was on
+``ring_in_data``.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 12 16 46
+
+   * - address
+     - name
+     - access
+     - reset
+     - content
+   * - 0x00
+     - ID
+     - RO
+     - 32'h4D58_5501
+     - identifier
+   * - 0x01
+     - STATUS
+     - RO
+     -
+     - [0] core in reset, [1] seed transfer busy, other bits 0
+   * - 0x02
+     - SEED_DATA
+     - RW
+     - 0
+     - seed for the next transfer
+   * - 0x03
+     - SEED_CTRL
+     - WO, reads 0
+     -
+     - a write with data[3:0] = tile number starts a transfer
+
+Other addresses read 0 and ignore writes, and writes to RO registers are ignored. STATUS[0]
+is ``rst_n`` synchronized into the ring domain, so it follows the core reset two to three
+ring cycles late and reads 1 after a ring reset until the synchronizer has caught up.
+STATUS[1] is high while the seed request or its synchronized acknowledge is high.
+
+A SEED_CTRL write while no transfer is busy copies SEED_DATA and the tile number into the
+holding register and raises the request. The core then loads the LFSR of tile
+``u_tile_<n>`` with that seed, and STATUS[1] falls once the handshake has completed. Software
+polls STATUS[1] before the next SEED_CTRL write.
+
+
+Scan ports
+==========
+
+Chain j (0 to 15) runs from ``scan_in[j]`` through the four chains of ``u_tile_j`` and a top
+segment to ``scan_out[j]`` on ``clk``. Chain 16 runs from ``scan_in[16]`` to ``scan_out[16]``
+through the ring domain on ``ring_clk``. In ``shift`` mode both clocks run at 10 ns and
+``scan_en`` is high. ``scan_en`` must be low in ``func`` mode.
+
+
+Resets at the ports
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - event
+     - behaviour at the ports
+   * - ``rst_n`` low
+     - ``ld_ready``, ``cmd_ready`` and ``res_valid`` low. Skid, queue, banks and FIFO empty,
+       products in flight and undelivered results dropped, LFSRs at 32'h1D87_2B41. The ring
+       works on and STATUS[0] reads 1.
+   * - first cycles after ``rst_n``
+     - ``ld_ready`` and ``cmd_ready`` are high no later than two cycles after the first edge
+       that samples ``rst_n`` high. A beat or command offered in the first cycle after
+       release is taken when its ready rises and is processed normally.
+   * - ``ring_rst_n`` low
+     - ``ring_out_valid`` low, ring input dropped, SEED_DATA 0, seed request cleared. The
+       core keeps computing and the result stream is not affected.
+   * - first cycles after ``ring_rst_n``
+     - The node drops words until it has seen one idle input cycle. A packet that starts
+       in the first cycle after release is dropped whole. The first packet after an idle
+       cycle is handled normally.
+
+
+Colliding requests
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - fill and command for one bank, in either order across the ports
+     - The order is free. Fill n goes to the bank of command n, and its writes start once
+       both have arrived and the bank is empty.
+   * - fill before any command
+     - Two beats wait in the skid, then ``ld_ready`` stays low until the fill's command is
+       accepted.
+   * - command naming a bank not yet filled, or the other bank from the one just filled
+     - The command waits for its own fill, which goes to the bank it names. No fill is
+       diverted and nothing hangs.
+   * - two commands in a row naming one bank
+     - The second fill waits in the skid until the first product's last read launches,
+       writes from the next cycle on, and the second product starts after the fill's last
+       write. The array idles for the length of that fill.
+   * - K larger than the fill length
+     - Addresses at or past the fill length read as zero operands (code 0x00).
+   * - K smaller than the fill length
+     - The extra beats are written and never read.
+   * - K below 16
+     - Results are exact. The last updates of consecutive products are at least 16 cycles
+       apart, so the slice completes at most one such product per 16 cycles.
+   * - rise in K from K1 to K2
+     - The array idles for K2 − K1 cycles before the first update of the K2 product, with
+       the load stream at one beat per cycle. A fall costs nothing.
+   * - ``res_ready`` low near a product's last update
+     - The sequencer holds the last update of the next product until the unread rows of the
+       previous one have FIFO credits. Updates stop there, the bank stays busy, and no result
+       is lost or reordered.
+   * - ``cmd_data[31:12]`` nonzero
+     - Ignored.
+   * - ring packet while ``ring_rst_n`` is low
+     - Dropped, not forwarded.
+   * - ring reset while the node sends a packet
+     - The output is cut. The next node sees a short run and drops it.
+   * - ring packet right after ``ring_rst_n`` rises
+     - Dropped until the node has seen an idle cycle, as above.
+   * - malformed run (one, two, four or more consecutive words)
+     - Dropped, not forwarded, and the node is ready for the next packet after an idle
+       cycle.
+   * - response arriving with hop count 0
+     - Forwarded unchanged. Only requests are taken.
+   * - SEED_CTRL write while STATUS[1] is high
+     - Ignored. The holding register and the transfer in progress are unchanged, and the
+       packet still returns as a response.
+   * - SEED_DATA write during a transfer
+     - Takes effect for the next transfer only.
+   * - seed load and a drain step of the same tile in one cycle
+     - The load wins and the step is lost, so the next beat of that tile uses the seed. The
+       cycle of the load depends on the clock crossing, so the beat that first uses a seed
+       written while products drain is not defined. Seeds should be written while no
+       product drains.
+   * - seed transfer cut by ``ring_rst_n``
+     - The request is cleared. The tile is loaded at most once, and only with the written
+       seed, depending on whether the request reached the core before it was cleared.
+   * - seed transfer cut by ``rst_n``, or SEED_CTRL written while ``rst_n`` is low
+     - The acknowledge follows the request, so the handshake completes and STATUS[1] falls
+       without a load. After release the LFSRs hold their reset value, and seeds must be
+       written again.
+
+
+Tile interface
+==============
+
+This section is for integration of the hardened ``mxu_tile``. One netlist and abstract
+serve all 16 instances. Every port is registered inside the tile except ``clk`` and
+``scan_en``, which is buffered only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 8 12 52
+
+   * - port
+     - dir
+     - width
+     - clock
+     - meaning
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, tile tree inside
+   * - ``rst_n``
+     - in
+     - 1
+     - ``clk``
+     - core reset, registered in the tile
+   * - ``scan_en``
+     - in
+     - 1
+     - ``shift`` mode
+     - scan enable, buffered to SE and TE pins
+   * - ``scan_in``
+     - in
+     - 4
+     - ``clk``
+     - tile chains 0 to 3
+   * - ``scan_out``
+     - out
+     - 4
+     - ``clk``
+     - tile chains 0 to 3, tied low in the RTL
+   * - ``op_valid``
+     - in
+     - 1
+     - ``clk``
+     - one update
+   * - ``op_first``
+     - in
+     - 1
+     - ``clk``
+     - first update of a product
+   * - ``op_last``
+     - in
+     - 1
+     - ``clk``
+     - last update of a product
+   * - ``op_x``
+     - in
+     - 32
+     - ``clk``
+     - byte r is the X operand of local row r
+   * - ``op_y``
+     - in
+     - 32
+     - ``clk``
+     - byte c is the Y operand of local column c
+   * - ``drain_valid``
+     - in
+     - 1
+     - ``clk``
+     - drain request
+   * - ``drain_index``
+     - in
+     - 2
+     - ``clk``
+     - local row (row order) or local column (column order)
+   * - ``drain_column``
+     - in
+     - 1
+     - ``clk``
+     - 1 = column order
+   * - ``drain_stochastic``
+     - in
+     - 1
+     - ``clk``
+     - 1 = stochastic rounding
+   * - ``drain_data``
+     - out
+     - 32
+     - ``clk``
+     - byte l is lane l, zero in every cycle without a result
+   * - ``seed_data``
+     - in
+     - 32
+     - ``clk``
+     - seed, a bus shared by all tiles
+   * - ``seed_load``
+     - in
+     - 1
+     - ``clk``
+     - load strobe of this tile
+
+Pin timing, with t the cycle in which an input is at the tile pins:
+
+- An update at the pins in cycle t is in the input register in t+1 (E4), the operand
+  register in t+2 (E5), the product register in t+3 (E6) and the accumulator in t+4 (E7).
+  With ``op_last`` the shadow holds the product's final value from t+5 on (E8).
+  ``op_first`` and ``op_last`` are both high for K = 1.
+- A drain request at the pins in cycle t reads the shadow in t+1, and its result is on
+  ``drain_data`` in cycle t+4 for one cycle.
+- A drain request for product n must therefore be at the pins no earlier than 4 cycles
+  after product n's ``op_last`` was, and no later than 3 cycles after product n+1's
+  ``op_last`` is.
+- In row order lane l takes PE (``drain_index``, l), and in column order PE
+  (l, ``drain_index``).
+- Each drain request steps the LFSR once, and its lanes use the value held before that
+  step.
+- ``seed_load`` at the pins in cycle t loads ``seed_data`` into the LFSR at the end of
+  t+1. If a step falls at the same edge, the load wins.
+
+The shadow registers sit behind ``mxu_clock_gate``, the wrapper of the kit's
+``ICGx1_ASAP7_75t_R``, with ``scan_en`` on its SE pin.

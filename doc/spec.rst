@@ -1,0 +1,772 @@
+==========================
+bamberg-mxu specification
+==========================
+
+bamberg-mxu is the 8-bit float matrix-multiply slice of the training accelerator.
+Each cycle it applies one rank-1 update to a 16x16 output tile, C += a·bᵀ, where a is
+an activation column and b a weight row of 16 operands each. After K updates the
+finished tile drains through a 128-bit result stream, one output row per beat, while
+the next product accumulates.
+
+The slice is built in ASAP7 at 800 MHz as 16 instances of one hardened tile
+(``mxu_tile``, instances ``u_tile_0`` to ``u_tile_15``) under the top ``bamberg_mxu``.
+Each tile holds 4x4 processing elements. The top holds the command sequencer, eight
+256x64 SRAM macros (``fakeram_256x64``) forming two double-buffered operand buffers, the
+network that fans each operand byte out to four tiles, the gather that collects 16
+results a cycle, and a node of the core's register ring.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - names
+   * - levels
+     - ``mxu_tile`` (hardened), ``bamberg_mxu`` (top)
+   * - clocks
+     - ``clk`` (core, 1.25 ns), ``ring_clk`` (register ring, 5.0 ns, asynchronous to ``clk``)
+   * - modes
+     - ``func``, ``shift`` (both clocks at 10 ns, ``scan_en`` high)
+   * - resets
+     - ``rst_n`` (synchronous to ``clk``), ``ring_rst_n`` (synchronous to ``ring_clk``), both active low
+   * - corners
+     - SS 0.63 V 100 C (setup and hold), FF 0.77 V 0 C (hold), TT (power and IR drop)
+   * - sign-off
+     - ``signoff/bamberg_mxu.toml`` and ``signoff/mxu_tile.toml``, each including its locked limits file
+   * - throughput figure
+     - ``FIGURE cycles_per_k`` from the workload run, read as ``bench_cycles_per_k``
+
+Ports, formats, registers and the outcome of colliding requests are given in the
+interface specification. This document covers the function, the structure and the
+physical plan.
+
+
+Number format
+=============
+
+Operands are 8-bit floats with a sign, a 4-bit base-4 exponent of bias 8 and a 3-bit
+explicit mantissa, in the form described in *AetherFloat Family for AI Accelerators*
+(sections 1, Architectural Foundations, and 2, Format Specifications: AF8 and AF16).
+Unlike the E4M3 and E5M2 encodings described in the FP8 overview article (section How
+FP8 encodes numbers), there is no hidden leading one, so subnormal values need no special
+case. The same article (section Limitations and failure modes) notes that rounding,
+saturation and NaN handling differ between vendors, so we fix every bit below. The Python
+reference model (``model/mxu_model.py``) is the executable form of this section.
+
+Operand codes
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - field
+     - definition
+   * - sign
+     - s = x[7]
+   * - magnitude
+     - m[6:0] = x[6:0] when s = 0, ~x[6:0] when s = 1
+   * - exponent, mantissa
+     - E = m[6:3], M = m[2:0]
+   * - value
+     - (−1)^s · (M/2) · 4^(E−8)
+   * - NaN
+     - m = 0x7F (codes 0x7F and 0x80)
+   * - zero
+     - M = 0, for every E and both signs (0x00, 0xFF, 0x08 and others)
+   * - largest finite
+     - m = 0x7E, 3·4^7
+
+Because a negative code holds its magnitude inverted, codes order as signed integers.
+
+Products
+--------
+
+The product of codes a and b is exact:
+
+- nan = nan(a) or nan(b)
+- P = Ma·Mb (0 to 49), sign = sa xor sb
+- zero = (P = 0) and not nan
+- Ep = Ea + Eb − 17 (−17 to 13), value (−1)^sign · P · 4^Ep
+
+The hardware carries the biased exponent e = Ea + Eb (0 to 30).
+
+Accumulator update
+------------------
+
+Each processing element holds a 40-bit two's-complement significand S, the base-4
+exponent L of its least significant digit and a sticky NaN flag. The value is S·4^L.
+The hardware stores Lb = L + 29 (0 to 30, 5 bits). One product (e, P, sign, nan, zero)
+updates the state as follows.
+
+- A zero or NaN product leaves S and Lb unchanged and ORs its NaN bit into the flag.
+- Otherwise the exponent rises to Lb' = max(Lb, e), which is L' = max(L, Ep − 12).
+- S is shifted right arithmetically by 2(Lb' − Lb) bits. A shift of 40 bits or more
+  gives 0 or −1 by the sign.
+- The product is made two's complement first, sp = −P when sign is set and +P otherwise.
+- sp is placed at bit q = 24 + 2(e − Lb'). When q ≥ 0 it is shifted left by q. When
+  q < 0 it is shifted right arithmetically by −q, which rounds toward minus infinity,
+  so a small negative product adds −1 and never 0.
+- S' = S + placed sp.
+
+Alignment is in 2-bit steps, and shifted-out bits are truncated without a sticky bit.
+A product is placed at most at bit 24, so it occupies bits 29 and below. For K ≤ 256 the
+sum stays below 256 · 49 · 2^24 < 2^38 in magnitude, and the 40-bit significand cannot
+overflow.
+
+First update
+------------
+
+The first update of a product starts from S = 0, Lb = 0 (L = −29) and a clear NaN flag,
+and then applies the rule above. The state of the previous product never leaks into the
+next one. A zero first product leaves S = 0 and Lb = 0, the lowest value of e, so the first
+nonzero product sets L. A NaN first product sets the flag, which then holds for the rest of
+the product.
+
+Writeback
+---------
+
+Writeback normalizes once, rounds once and saturates.
+
+1. A set NaN flag gives code 0x7F.
+2. S = 0 gives code 0x00.
+3. Otherwise sign = (S < 0), V = \|S\| and msb is the index of the leading one of V.
+   For a result exponent E the mantissa shift is sh(E) = 2E − 2Lb + 41, which is always
+   odd. The kept mantissa is q = V >> sh (V << −sh when sh < 0, exact), and the fraction
+   is the sh bits below it.
+4. The exponent is E0 = max(0, ceil((msb + 2Lb − 43) / 2)), the smallest E ≥ 0 at which
+   the truncated mantissa fits in three bits. Rounding is done at E0 and at no other
+   exponent.
+5. To round to nearest even, half is bit sh−1 of V (0 when sh ≤ 0), sticky is the OR of
+   the bits below it (0 when sh ≤ 1), and up = half and (sticky or q[0]).
+6. To round stochastically with an 8-bit random value r, f8 is bits sh−1 down to sh−8 of
+   V (bits below 0 read as 0, and f8 = 0 when sh ≤ 0), and up = (f8 + r ≥ 256). Fraction
+   bits below sh−8 are dropped.
+7. q' = q + up. When q' = 8 the result is E = E0 + 1, M = 2. Otherwise E = E0, M = q'.
+8. When E > 15, or E = 15 and M = 7 (which would read as NaN), the result saturates to
+   magnitude 0x7E. Otherwise the magnitude is {E[3:0], M[2:0]}.
+9. The code is {0, magnitude} for a positive result and 0x80 | ~magnitude for a negative
+   one. A nonzero accumulator that rounds to M = 0 keeps its sign (0x00 or 0xFF).
+
+For a normalized result M is 2 to 7, since a base-4 mantissa M/2 lies in [1, 4).
+
+Stochastic rounding source
+--------------------------
+
+Each tile has one 32-bit Galois LFSR for the polynomial x^32 + x^22 + x^2 + x + 1,
+shifting right::
+
+    next = (s >> 1) ^ (s[0] ? 32'h8020_0003 : 32'h0)
+
+Its reset value is 32'h1D87_2B41 in every tile. A seed write over the ring loads any
+32-bit value. A zero seed stops the sequence, and stochastic rounding then truncates.
+
+- Lane l (0 to 3) of the tile uses byte l of the LFSR, r = s[8l+7:8l].
+- The LFSR steps once per drain beat of its tile, in either rounding mode. The beat uses
+  the value held before its step.
+- Every tile drains four beats per product, so beat m (0 to 3) of a tile within a product
+  uses the LFSR value after 4n + m steps, where n counts the products that tile has
+  drained since reset or since its last seed load.
+- When a seed load and a step meet in one cycle, the load wins and the step is lost.
+
+This follows the vector-shared stochastic rounding of *AetherFloat Family for AI
+Accelerators* (section 5, Quantization and Vector-Shared Stochastic Rounding), with one
+LFSR shared by the four output lanes of a tile.
+
+Worked cases
+------------
+
+These cases are part of the testbench and of the model tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - updates of one accumulator
+     - final state
+     - code
+   * - 0x7E·0x7E (+36 at e = 30), then 0x7E·0x81 (−36 at e = 30), then fourteen
+       0x01·0xFE (−1 at e = 0), K = 16
+     - S = −14, L = 1 (value −56)
+     - 0xA8
+   * - after a product of 0x7E·0x7E in the same element, 0x00·0x42 first, then fifteen
+       0x42·0x42 (1.0·1.0), K = 16
+     - value 15, rounds to 16
+     - 0x52
+
+In the first case each −1 product lands at q = −36 and the arithmetic shift keeps it at
+−1. Shifting the magnitude instead would give 0 and a result of 0x00.
+
+
+Products and the grid
+=====================
+
+A command names K (1 to 256), a bank, the operand order, the rounding mode and the drain
+order. Its product uses updates k = 0 to K−1. Update k reads address k of the bank and
+gives the activation column a_k (byte i is row i) and the weight row b_k (byte j is
+column j). Addresses at or past the fill length read as zero operands (code 0x00).
+
+Without swap X_k = a_k and Y_k = b_k. With swap the network exchanges them, X_k = b_k and
+Y_k = a_k, so the grid computes Cᵀ. The grid element is
+
+    G[i][j] = accumulation over k, in k order, of X_k[i] · Y_k[j], then writeback.
+
+Processing element (i, j) sits in tile (r, c) = (i/4, j/4), tile number t = 4r + c
+(instance ``u_tile_<t>``), at local row i mod 4 and local column j mod 4. X byte i goes
+to the four tiles of tile row i/4 and Y byte j to the four tiles of tile column j/4, so
+each operand byte reaches four tiles.
+
+Every product drains in 16 beats. The order is chosen per command.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - order
+     - beat n carries
+     - source
+   * - row (cmd[11] = 0)
+     - grid row n, byte j = G[n][j]
+     - tiles (n/4, c) for c = 0 to 3 drain local row n mod 4, lane l gives G[n][4c+l]
+   * - column (cmd[11] = 1)
+     - grid column n, byte i = G[i][n]
+     - tiles (r, n/4) for r = 0 to 3 drain local column n mod 4, lane l gives G[4r+l][n]
+
+Each tile takes part in four beats of a product, in beat order, so each LFSR steps four
+times per product in either order.
+
+Tile size
+---------
+
+The requirements accept 12 to 20 processing elements per tile. We fix the tile at 4x4
+for two reasons:
+
+- A 12-element tile (4 rows by 3 columns) cannot compute swapped products. With swap
+  the 16 activation bytes become the Y operands, which need 16 grid columns, and the
+  tile grid then offers only 12 (activations 12 to 15 have no column).
+- 20 elements would need 160-bit rows, more than the 128-bit buffers, load beat and
+  result beat, and ten SRAMs.
+
+The first synthesis records the tile's cell count against the 22,000 estimate.
+
+
+Units and pipeline
+==================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - unit
+     - level
+     - function
+   * - ``mxu_load``
+     - top
+     - load port with its two-beat skid, fill counter, bank states, SRAM writes
+   * - ``mxu_sequencer``
+     - top
+     - command queue, update issue, SRAM reads, drain issue, FIFO credits
+   * - ``mxu_sram``
+     - top
+     - wrapper of ``fakeram_256x64``, eight instances ``u_sram_0`` to ``u_sram_7``
+   * - ``mxu_network``
+     - top
+     - operand capture, zero fill past the fill length, swap, replicated registers
+   * - ``mxu_gather``
+     - top
+     - OR of tile outputs per order, result FIFO, result port
+   * - ``mxu_ring``
+     - top
+     - ring node, register map, seed transfer into the core domain
+   * - ``mxu_tile``
+     - tile
+     - 4x4 ``mxu_pe``, input registers, four ``mxu_drain_lane``, one ``mxu_lfsr``
+   * - ``mxu_pe``
+     - tile
+     - operand registers, multiplier, align-add accumulator, shadow accumulator
+   * - ``mxu_clock_gate``, ``mxu_sync``
+     - both
+     - wrappers of the ICG cell and of two-flop synchronizers
+
+SRAM ``u_sram_<n>`` has n = 4·bank + 2·buffer + half, where buffer 0 holds activations,
+buffer 1 weights, and half 0 bytes 0 to 7. A bank read therefore gives a whole column and
+a whole row from four macros.
+
+Update pipeline
+---------------
+
+Stages are counted from E0, the cycle in which the sequencer's address register holds the
+read address.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - stage
+     - place
+     - register
+   * - E0
+     - top, sequencer
+     - SRAM address and chip enable
+   * - E1
+     - SRAM
+     - array read, data at the macro outputs
+   * - E2
+     - top, at the SRAM pins
+     - operand capture, zeroed for addresses past the fill
+   * - E3
+     - top, channel beside the tile
+     - after the swap mux, X and Y registers replicated per tile, with the update controls
+   * - E4
+     - tile, at its pins
+     - ``op_x``, ``op_y``, ``op_valid``, ``op_first``, ``op_last``
+   * - E5
+     - tile, PE
+     - operand registers at the multiplier
+   * - E6
+     - PE
+     - product (sign, P, e, nan, zero)
+   * - E7
+     - PE
+     - accumulator, the one-cycle align-add loop
+   * - E8
+     - PE
+     - shadow accumulator, loaded at the end of E7 by the last update of a product
+
+An operand thus reaches its multiplier register in E5, five cycles after its address is
+launched, which is the latest the requirements allow. The shadow of a product is
+valid from E8 of its last update until E7 of the next product's last update.
+
+Drain pipeline
+--------------
+
+Stages are counted from D0, the cycle in which the sequencer's drain register holds a
+request (beat, order, rounding mode).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 25 65
+
+   * - stage
+     - place
+     - register
+   * - D0
+     - top, sequencer
+     - drain request
+   * - D1
+     - top, channel beside the tile
+     - request at the tile pins (``drain_valid``, ``drain_index``, ``drain_column``, ``drain_stochastic``)
+   * - D2
+     - tile
+     - request register, shadow row read
+   * - D3, D4
+     - tile, drain lanes
+     - normalization, then rounding and saturation
+   * - D5
+     - tile
+     - ``drain_data``, zero in every cycle without a result
+   * - D6
+     - top, spine north end
+     - gather register, the OR of four tiles per 32-bit group for both orders
+   * - D7
+     - top, strip
+     - order select, result FIFO write register
+   * - D8
+     - top, strip
+     - result FIFO row, then the result port register
+
+A drain request for product n must read the shadow between E8 of product n's last update
+and E7 of product n+1's last update. With the last update of product n in E0 at cycle a,
+its drain requests may be in D0 from cycle a + 6 on.
+
+
+Flow control
+============
+
+Banks and pairing
+-----------------
+
+Each bank (its activation and weight halves together) is empty, filling, full or being
+read. The n-th fill since reset pairs with the n-th command since reset, and the fill is
+written into the bank that its own command names. The same traffic therefore gives the same
+pairing whatever the relative timing of the two ports.
+
+- Commands wait in order in a queue of two. A command leaves the queue when its product
+  starts.
+- A fill's first write waits until its command has been accepted and its bank is empty.
+  Beats may wait meanwhile in the load port's two-beat skid.
+- Beat k of a fill writes address k. A fill ends with ``ld_last`` or with its 256th beat.
+  Its length (1 to 256) is kept with the bank, and the bank is then full.
+- A product starts when its bank is full and the previous product's updates have issued.
+  Its first read may launch in the cycle after the last write of its fill.
+- Updates issue one per cycle, back to back across products.
+- A bank is empty again in the cycle its product's last read address launches, and the
+  first write of the next fill to it may launch in the following cycle.
+- Each SRAM has one port, so a bank is never read and written in the same cycle.
+- Swap, rounding mode and drain order travel with each product, so consecutive commands
+  may differ.
+
+Result FIFO and credits
+-----------------------
+
+The last update of product n+1 loads the shadow eight cycles after it issues. By then
+every row of product n must have been read from the shadow, and every row read must have
+a place in the result FIFO even if ``res_ready`` falls. The sequencer therefore decides on
+the last update of a product, in the cycle before its E0, with two checks:
+
+- the unread rows of the previous product fit in the cycles left before the shadow load
+  (eight read cycles, one row each), and
+- the free FIFO credits cover the rows of the previous product not yet requested, which
+  are then reserved.
+
+A row takes its credit when its drain request enters D0, and the credit comes back
+through a register one cycle after the row leaves the FIFO head.
+
+The depth follows from the worst case, K = 16 with ``res_ready`` held high, where drain
+runs one row per cycle without a gap. At the decision cycle the rows of the previous
+product hold credits as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - rows
+     - credits
+   * - unread at the shadow (two requested in D0 and D1, six reserved)
+     - 8
+   * - in flight between the shadow read and the FIFO (D2 to D7)
+     - 6
+   * - head row, leaving the FIFO in this cycle
+     - 1
+   * - credit in the return register
+     - 1
+   * - total, the FIFO depth
+     - 16
+
+The FIFO has 16 rows of 128 bits. When the last updates of consecutive products are
+d > 16 cycles apart the count is max(0, 32 − d), so it only falls. With ``res_ready``
+high no update and no drain request waits for a credit when K ≥ 16. If the gather
+pipeline gains or loses a register, the depth changes by one row per register.
+
+When ``res_ready`` is low the FIFO fills, credits run out and the sequencer holds the next
+product's last update. Updates stop at that point, its bank stays busy, and no result is
+lost or reordered. Once rows leave the FIFO the held update issues.
+
+
+Throughput
+==========
+
+With the host alternating banks and keeping both ports busy, the slice completes one
+16x16xK product every K cycles for a sustained K from 16 to 256, and the drain is hidden.
+
+- A fill can overlap only the product before it, because the bank it needs is busy
+  with the product before that. A fill of F beats following a product of K cycles
+  therefore idles the array for max(0, F − K) cycles, so a rise from K1 to K2 costs
+  K2 − K1 cycles. A fall costs nothing.
+- For K < 16 the drain sets the pace. The last updates of consecutive products are at
+  least 16 cycles apart, so such products run at one per 16 cycles.
+- A load stream slower than one beat per cycle delays each product by the shortfall of
+  its fill.
+
+The workload run holds K at 256, 128, 64, 32 and 16 in turn, several products each. For
+each K it takes the cycles between the first result beats of the first and last products
+and divides them by the sum of K over all products but the first. It prints the largest of
+these ratios as ``FIGURE cycles_per_k``, which is 1.000 when no cycle is lost. The limit is
+1.0.
+
+
+Resets
+======
+
+Both resets are synchronous and active low, because the ASAP7 scan flop (SDFH) has no
+asynchronous reset. Only control state is reset. Data registers, SRAM contents, the
+accumulators and the seed holding register are not. A reset of either domain alone is
+defined, and no port accepts a transfer while the logic behind it is in reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - reset
+     - effect
+   * - ``rst_n`` low (at least 4 ``clk`` cycles)
+     - ``ld_ready``, ``cmd_ready`` and ``res_valid`` low. Banks, command queue and result
+       FIFO empty, products in flight dropped, every LFSR back to 32'h1D87_2B41. The tile
+       registers ``rst_n`` once before use. The ring keeps working and STATUS reports the
+       core in reset. The ready outputs rise no later than two cycles after the first
+       edge that samples ``rst_n`` high.
+   * - ``ring_rst_n`` low (at least 2 ``ring_clk`` cycles)
+     - ``ring_out_valid`` low, ring input dropped, ring registers to their defaults, seed
+       request cleared. The core keeps computing. After release the node drops words
+       until it has seen one idle input cycle.
+
+Seed transfer
+-------------
+
+A SEED_CTRL write copies SEED_DATA and the tile number into a holding register and
+raises a request. The transfer into the core domain is a four-phase level handshake with
+two-flop synchronizers (``mxu_sync``) on the request and the acknowledge.
+
+- The core loads the named tile's LFSR only when it sees the synchronized request high
+  while its acknowledge is low, and then raises the acknowledge.
+- The acknowledge falls when the synchronized request is low, and the ring side drops the
+  request when it sees the acknowledge.
+- The holding register changes only on a SEED_CTRL write accepted while no transfer is
+  busy, so it is stable whenever the request is high.
+- A ring reset clears the request without making a rising edge.
+- While ``rst_n`` is low the acknowledge follows the synchronized request.
+
+So a ring reset alone never causes a load, ``rst_n`` alone never causes a load after its
+release, and no load uses data other than the last written seed and tile. The load
+reaches the tile on ``seed_data`` and its own ``seed_load`` strobe.
+
+
+Scan
+====
+
+Every flop is scanned (ASAP7 SDFH). The tile has four chains. Top chain j (0 to 15) runs
+from ``scan_in[j]`` through chains 0 to 3 of ``u_tile_j`` in turn and then through a top
+segment to ``scan_out[j]``. Chain 16 holds the ring domain on ``ring_clk``, so no chain
+crosses a clock domain.
+
+- ``scan_en`` is buffered at the tile and never registered. A registered scan enable
+  would itself shift and corrupt the chains, so no SE or TE pin is driven by a flop.
+- Clock gates take ``scan_en`` on their test enable.
+- The top segments and chain 16 are stitched after placement by our placement-aware
+  script, which never ends a chain on a synchronizer's first stage. In the RTL the top
+  ``scan_out`` bits are tied low.
+- The four tile chains are stitched in the tile flow.
+
+The scan shift simulation runs every chain on the routed netlists in ``shift`` mode.
+
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 20 45
+
+   * - mode
+     - ``clk``
+     - ``ring_clk``
+     - notes
+   * - ``func``
+     - 1.25 ns
+     - 5.0 ns
+     - asynchronous clock groups, ``scan_en`` low
+   * - ``shift``
+     - 10 ns
+     - 10 ns
+     - ``scan_en`` high, chains on their own clock only
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV. Setup is met at SS
+and hold at SS and FF.
+
+The ring and core domains meet only at three synchronized signals (the seed request, its
+acknowledge and the core-in-reset status) and at the seed holding register. The holding
+register is read in the core domain without a synchronizer because it is stable whenever
+the request is high. Its path is constrained by a maximum delay of one ``clk`` period
+instead of a clock relation.
+
+
+Floorplan
+=========
+
+Outline and grid
+----------------
+
+The outline is an L, a 3:2 bounding rectangle of width W = 1.5 H less its northeast
+quarter, which the vector unit occupies. We lay it on a grid of 6 columns by 4 rows of
+pitch p = t + c, where t is the tile side and c the channel. The first estimate is
+t = 67 um, c = 10 um, p = 77 um and W x H = 462 x 308 um.
+
+Columns are numbered 0 to 5 from the west and rows 0 to 3 from the south. The northeast
+quarter (columns 3 to 5, rows 2 and 3) is outside the block, which leaves 18 places:
+
+- the spine, column 2 in rows 0 and 1, from the south edge up to the L's inner corner at
+  (231, 154) um, the centre of the bounding rectangle,
+- four tiles in the southwest quadrant, six in the southeast and six in the northwest.
+
+Spine
+-----
+
+The eight SRAMs (16.7 x 42 um each) stand in the spine in three columns of three places
+from the south edge up, 126 um of its 154 um height. One place stays empty. The
+westmost column is mirrored so that its pins face the middle column across a shared pin
+channel of about 12 um, and the east column faces a pin channel of about 15 um on the
+spine's east side. The three columns take 50 um of the 77 um spine width.
+
+- Load and command port registers, the E2 capture registers and hold buffers sit in
+  those pin channels, next to the macro pins.
+- The swap mux with its fan-out buffers and the D6 gather registers sit in the about
+  24 um left at the spine's north end, after the macro halo.
+
+Tiles and channels
+------------------
+
+Tile signal pins are all on one edge, on M5. Tiles in rows 0 and 2 are placed R0 with pins
+north, and tiles in rows 1 and 3 are mirrored (MX) with pins south, so every tile faces a
+horizontal channel at y ≈ p or y ≈ 3p.
+
+- Those two channels hold the E3 and D1 registers of the tiles beside them, the top's
+  repeaters and the taps of the top clock tree.
+- Vertical channels carry wires only, because their rows are too short for taps.
+- The top routes over the tiles on M6 and M7.
+- In the southeast quadrant both tile rows sit 5 um south of their places' centres,
+  which widens the space under the notch's horizontal inner edge to a 10 um strip. The
+  result FIFO and the result port registers sit in that strip, next to the result pins.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - edge
+     - pins
+   * - south, below the spine
+     - ``ld_*``, ``cmd_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - west, beside the channel at y ≈ p
+     - ``ring_*`` (including ``ring_clk`` and ``ring_rst_n``)
+   * - notch, both inner edges
+     - ``res_*``, with ``res_data`` bits in order along the two edges
+
+North and east edges carry no pins.
+
+Clock tree
+----------
+
+The clock enters on the south edge at the spine. The top tree runs up the spine and along
+the two horizontal channels to each tile's clock pin, and the SRAM clock pins hang on the
+register tree. Each tile builds its own tree, so the top tree aims each tile clock pin at
+the top registers' latency less the tile's insertion delay, taken from the tile's Liberty
+view. Tile and top registers then share one arrival, and top-to-tile hold needs no bulk of
+hold buffers in the 10 um channels. Balancing to the tile pins instead would clock tile
+registers about 85 ps late (the first estimate of the tile insertion delay) and leave
+about 50 ps of hold to repair at FF on the short nets. Flat timing judges the skew that
+remains.
+
+Power grid
+----------
+
+The tile has power straps on M5 and routes signals on M1 to M5. The top routes signals up
+to M7, and its grid uses M8 and M9 with stacked vias down to the tile straps. Over the
+SRAMs a vertical M5 grid meets the macros' horizontal M4 supply rails. The static IR-drop
+budget of 3% per rail is split 1% (7 mV at 0.7 V) to the tile and 2% (14 mV) to the top,
+because the two drops add.
+
+
+Sizes and margins
+=================
+
+Cells and tile side
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - estimate
+   * - tile
+     - 22,000 cells, about 2,600 um² of cell area
+   * - top
+     - 10,000 cells of its own
+   * - slice
+     - 16 · 22,000 + 10,000 = 362,000 cells
+   * - SRAM
+     - 8 · 702 um² = 5,620 um²
+
+At 58% utilization the tile needs 2,600 / 0.58 ≈ 4,480 um², a side of t = 67 um. If the
+first synthesis gives a different cell count, t scales with its square root, and the
+pitch and outline follow. The outline joins the locked limits at RTL freeze.
+
+Channels
+--------
+
+The channel width must stay at or below 12 um. We take c = 10 um and check what it must
+hold.
+
+- Each tile needs 72 channel registers (64 operand bits, 3 update controls and 5 drain
+  request bits), about 26 um² of scan flops. The channel at y ≈ p serves ten tiles over
+  385 um. With 1 um keep-outs each side its 8 um of rows hold about 3,100 um², and the
+  registers plus twice their area in repeaters and hold buffers fill about 25%.
+  The channel at y ≈ 3p serves six tiles over 231 um at the same density.
+- The result strip holds 2,048 FIFO flops (about 750 um²), the read mux (about 190 um²)
+  and the result port register, about 1,000 um² in 231 x 10 um, or 43%. A 5 um strip
+  would be 87% full before repair, which is why the southeast tiles move south.
+- The spine's north end (77 x 24 um, 1,850 um²) holds the swap mux and the gather
+  registers, about 300 um², or 16%.
+
+Timing budgets
+--------------
+
+The period less the setup uncertainty leaves 1,220 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 15 50
+
+   * - path
+     - budget
+     - what it holds
+   * - ``ld_*``, ``cmd_*`` inputs (600 ps outside)
+     - 620 ps
+     - wire to a port register within 20 um of the pin
+   * - ``res_*`` outputs (450 ps outside)
+     - 770 ps
+     - port register in the strip beside the pins
+   * - ring ports (2.5 ns outside)
+     - 2,470 ps
+     - about 160 um of wire to the ring node
+   * - E0 address to the SRAMs
+     - 1,220 ps
+     - wire up the stack plus the macro setup, 50 ps typical and 55 ps with the 10% derate
+   * - E1 to E2, SRAM read
+     - 1,220 ps
+     - 240 ps access (218 ps typical plus the 10% derate) and the capture setup
+   * - E2 to E3, swap and fan-out
+     - 1,220 ps
+     - swap mux and up to 4p ≈ 300 um to the channel register of the farthest tile, on M6 and M7
+   * - D0 to D1, drain request
+     - 1,220 ps
+     - up to 300 um from the sequencer to the channel register of the farthest tile
+   * - E3 to E4, into the tile
+     - 1,220 ps
+     - a short hop across the channel to the pin and input register
+   * - E7, accumulator loop
+     - 1,220 ps
+     - exponent compare, 2-bit-step shift, 40-bit add, the tightest path
+   * - D5 to D6, drain
+     - 1,220 ps
+     - about 300 um plus an OR of four
+
+The macro timing comes from a typical-only view, so every figure on the E0 to E2 paths is
+an estimate until a slow-corner view exists.
+
+Vt mix
+------
+
+SLVT cells must stay at or below 28% of all cells. The tile is 97% of the slice, so we
+hold each level to 28% of its own cells (6,160 per tile, 2,800 in the top), and the sum
+then meets the limit. The accumulator loop is the main user, and repair swaps to SLVT
+only cells on paths that fail at RVT or LVT.
+
+
+Verification
+============
+
+The reference model comes first and the self-checking top-level testbench is written
+from this specification apart from the RTL. It compares every result bit-exactly with the
+model in both rounding modes, both operand orders and both drain orders. Its runs are
+``workload``, ``random``, ``first_update``, ``flow``, ``pairing``, ``resets``, ``seeds``,
+``ring`` and ``edges``. Our own scripts add the scan shift simulation, a four-state Icarus
+run in which no control output is unknown after reset, flat timing across the 16
+instances with the per-instance slack of the operand and drain paths, and the floorplan
+check (utilization, SLVT share, keep-outs, pin sides, macro orientation, chains, routing
+layers).
+
+The RTL freeze is not declared yet. All sizes above are first estimates, and the run
+records in ``runs/`` replace them with measurements as they come in.
