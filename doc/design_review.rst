@@ -44,8 +44,8 @@ runs are named as in the testbench, and scripts by their check.
      - At K = 16 a FIFO of about 12 rows held the last update one or two cycles per
        product.
      - medium
-     - 16 rows, derived from the drain pipeline (8 unread, 6 in flight, head, credit
-       return).
+     - 16 rows (15 stored and the result port register). A gapless drain holds 9 credits
+       and the last update may leave 6 rows to request, so 15 are needed.
      - workload at K = 16, flow (``res_ready`` low at every phase)
    * - R5
      - A toggle handshake with separate resets let ``ring_rst_n`` alone load tile 0 with the

@@ -30,8 +30,9 @@ Clocks and resets
 
 Either reset may be applied alone. The ring keeps working through a core reset, and the
 core keeps computing through a ring reset. Both resets must be released synchronously to
-their own clock, because the block contains no reset synchronizers. Seeds written before
-or during a core reset are lost, so the ring controller writes them again after ``rst_n``
+their own clock, because the block contains no reset synchronizers. A seed written before
+or during a core reset is normally lost, although one that reaches the core at the end of
+the reset still loads. The ring controller therefore writes the seeds again after ``rst_n``
 rises (STATUS[0] tells it when).
 
 The internal crossings between the two domains are synchronized inside the block. The

@@ -3,9 +3,11 @@ bamberg-mxu interface
 ======================
 
 The slice talks to the core through three valid/ready streams on ``clk`` (load, command
-and result) and one hop of the core's register ring on ``ring_clk``. Every functional
-input is captured by a register near its pin, and every functional output is driven by a
-register. The number format, the grid and the pipeline are given in the specification.
+and result) and one hop of the core's register ring on ``ring_clk``. Every data input is captured by
+a register near its pin, and every functional output is driven by a register. The
+handshake inputs ``ld_valid``, ``cmd_valid`` and ``res_ready`` pass a few gates of queue
+and FIFO control before their registers, within the input budgets of the specification.
+The number format, the grid and the pipeline are given in the specification.
 
 
 Ports
@@ -216,6 +218,11 @@ Every product gives 16 beats, n = 0 to 15, in order. Products leave in command o
 Without swap G = C, so row order gives rows of C and column order its columns. With swap
 G = Cᵀ.
 
+Take a command accepted in cycle a, with the slice idle, its bank empty and the beats of
+its fill offered one per cycle from cycle a on. The first beat of its product is then on the
+port (``res_valid`` high) in cycle a + 2K + 14. The fill cannot start before its command,
+so K of these cycles are the fill.
+
 
 Register ring
 =============
@@ -307,8 +314,9 @@ Register map
      - a write with data[3:0] = tile number starts a transfer
 
 Other addresses read 0 and ignore writes, and writes to RO registers are ignored. STATUS[0]
-is ``rst_n`` synchronized into the ring domain, so it follows the core reset two to three
-ring cycles late and reads 1 after a ring reset until the synchronizer has caught up.
+is the core reset, registered twice on ``clk`` and synchronized into the ring domain. It
+follows ``rst_n`` two ``clk`` cycles plus two to three ring cycles late, and it reads 1
+after a ring reset until the synchronizer has caught up.
 STATUS[1] is high while the seed request or its synchronized acknowledge is high.
 
 A SEED_CTRL write while no transfer is busy copies SEED_DATA and the tile number into the
@@ -336,20 +344,23 @@ Resets at the ports
    * - event
      - behaviour at the ports
    * - ``rst_n`` low
-     - ``ld_ready``, ``cmd_ready`` and ``res_valid`` low. Skid, queue, banks and FIFO empty,
-       products in flight and undelivered results dropped, LFSRs at 32'h1D87_2B41. The ring
-       works on and STATUS[0] reads 1.
+     - ``ld_ready``, ``cmd_ready`` and ``res_valid`` are low from the cycle after the first
+       edge that samples ``rst_n`` low. Skid, queue, banks and FIFO empty, products in
+       flight and undelivered results dropped, LFSRs at 32'h1D87_2B41. The ring works on
+       and STATUS[0] reads 1. The top's control logic takes ``rst_n`` from the pin, and the
+       tiles and the ring's core side take a registered copy one cycle later.
    * - first cycles after ``rst_n``
-     - ``ld_ready`` and ``cmd_ready`` are high no later than two cycles after the first edge
-       that samples ``rst_n`` high. A beat or command offered in the first cycle after
-       release is taken when its ready rises and is processed normally.
+     - ``ld_ready`` and ``cmd_ready`` rise in the cycle after the first edge that samples
+       ``rst_n`` high. A beat or command offered from then on is taken and processed
+       normally.
    * - ``ring_rst_n`` low
      - ``ring_out_valid`` low, ring input dropped, SEED_DATA 0, seed request cleared. The
        core keeps computing and the result stream is not affected.
    * - first cycles after ``ring_rst_n``
-     - The node drops words until it has seen one idle input cycle. A packet that starts
-       in the first cycle after release is dropped whole. The first packet after an idle
-       cycle is handled normally.
+     - The node's registered input valid resets to 1, so the reset does not count as the
+       idle cycle that framing needs. A run whose first word is sampled by the first edge
+       that samples ``ring_rst_n`` high is dropped whole. The first packet after an idle
+       input cycle is handled normally.
 
 
 Colliding requests
@@ -403,21 +414,28 @@ Colliding requests
      - Forwarded unchanged. Only requests are taken.
    * - SEED_CTRL write while STATUS[1] is high
      - Ignored. The holding register and the transfer in progress are unchanged, and the
-       packet still returns as a response.
+       packet still returns as a response with its write data echoed.
    * - SEED_DATA write during a transfer
      - Takes effect for the next transfer only.
-   * - seed load and a drain step of the same tile in one cycle
-     - The load wins and the step is lost, so the next beat of that tile uses the seed. The
-       cycle of the load depends on the clock crossing, so the beat that first uses a seed
-       written while products drain is not defined. Seeds should be written while no
-       product drains.
+   * - ``seed_load`` and ``drain_valid`` at the pins of one tile in the same cycle
+     - The load and the LFSR step fall at the same edge. The load wins and the step is lost.
+       That beat uses the value before the load, and the next beat of the tile uses the
+       seed. The cycle of the load depends on the clock crossing, so the beat that first
+       uses a seed written while products drain is not defined. Seeds should be written
+       while no product drains.
    * - seed transfer cut by ``ring_rst_n``
      - The request is cleared. The tile is loaded at most once, and only with the written
        seed, depending on whether the request reached the core before it was cleared.
    * - seed transfer cut by ``rst_n``, or SEED_CTRL written while ``rst_n`` is low
-     - The acknowledge follows the request, so the handshake completes and STATUS[1] falls
+     - The core-side request synchronizer is not reset by ``rst_n``, and the acknowledge
+       follows the synchronized request. The handshake completes and STATUS[1] falls
        without a load. After release the LFSRs hold their reset value, and seeds must be
        written again.
+   * - seed request sampled by the core's first synchronizer stage at the last edge that
+       samples ``rst_n`` low
+     - The request reaches the load logic after the core side has left reset, and the tile
+       is loaded after release. This is a real write of the last seed, so the load is
+       correct.
 
 
 Tile interface
@@ -528,17 +546,18 @@ Pin timing, with t the cycle in which an input is at the tile pins:
   register in t+2 (E5), the product register in t+3 (E6) and the accumulator in t+4 (E7).
   With ``op_last`` the shadow holds the product's final value from t+5 on (E8).
   ``op_first`` and ``op_last`` are both high for K = 1.
-- A drain request at the pins in cycle t reads the shadow in t+1, and its result is on
-  ``drain_data`` in cycle t+4 for one cycle.
+- A drain request at the pins in cycle t is in the input register in t+1, where it reads
+  the shadow and steps the LFSR at the end of the cycle. Its lanes use the LFSR value held
+  before that step. The lanes hold \|S\| in t+2 and the mantissa shift and E0 in t+3, and
+  the rounded result is on ``drain_data`` in cycle t+4 for one cycle.
 - A drain request for product n must therefore be at the pins no earlier than 4 cycles
   after product n's ``op_last`` was, and no later than 3 cycles after product n+1's
   ``op_last`` is.
 - In row order lane l takes PE (``drain_index``, l), and in column order PE
   (l, ``drain_index``).
-- Each drain request steps the LFSR once, and its lanes use the value held before that
-  step.
 - ``seed_load`` at the pins in cycle t loads ``seed_data`` into the LFSR at the end of
-  t+1. If a step falls at the same edge, the load wins.
+  t+1. A ``drain_valid`` at the pins in the same cycle steps the LFSR at that edge, and
+  the load wins, so that step is lost.
 
-The shadow registers sit behind ``mxu_clock_gate``, the wrapper of the kit's
-``ICGx1_ASAP7_75t_R``, with ``scan_en`` on its SE pin.
+The shadow register of each processing element sits behind its own ``mxu_clock_gate``,
+the wrapper of the kit's ``ICGx1_ASAP7_75t_R``, with ``scan_en`` on its SE pin.

@@ -77,7 +77,10 @@ Operand codes
    * - largest finite
      - m = 0x7E, 3·4^7
 
-Because a negative code holds its magnitude inverted, codes order as signed integers.
+Because a negative code holds its magnitude inverted, normalized codes (E = 0 or M ≥ 2)
+order as signed integers. Unnormalized codes do not. For example 0x1F (3.5·4^−5) is larger
+than 0x21 (2·4^−5), and 0x08, a zero, lies below 0x01. Writeback produces only normalized
+codes.
 
 Products
 --------
@@ -112,7 +115,8 @@ updates the state as follows.
 Alignment is in 2-bit steps, and shifted-out bits are truncated without a sticky bit.
 A product is placed at most at bit 24, so it occupies bits 29 and below. For K ≤ 256 the
 sum stays below 256 · 49 · 2^24 < 2^38 in magnitude, and the 40-bit significand cannot
-overflow.
+overflow. Bit 39 of S therefore always equals bit 38, and the shadow copy keeps only
+bits 38 to 0.
 
 First update
 ------------
@@ -268,13 +272,14 @@ Units and pipeline
      - command queue, update issue, SRAM reads, drain issue, FIFO credits
    * - ``mxu_sram``
      - top
-     - wrapper of ``fakeram_256x64``, eight instances ``u_sram_0`` to ``u_sram_7``
+     - E0 address register and ``fakeram_256x64``, eight instances ``u_sram_0`` to ``u_sram_7``
    * - ``mxu_network``
      - top
-     - operand capture, zero fill past the fill length, swap, replicated registers
+     - operand capture, zero fill past the fill length, swap, replicated update and drain
+       registers
    * - ``mxu_gather``
      - top
-     - OR of tile outputs per order, result FIFO, result port
+     - order select and OR of tile outputs, result FIFO, result port
    * - ``mxu_ring``
      - top
      - ring node, register map, seed transfer into the core domain
@@ -284,19 +289,34 @@ Units and pipeline
    * - ``mxu_pe``
      - tile
      - operand registers, multiplier, align-add accumulator, shadow accumulator
-   * - ``mxu_clock_gate``, ``mxu_sync``
+   * - ``mxu_clock_gate``
      - both
-     - wrappers of the ICG cell and of two-flop synchronizers
+     - wrapper of the kit's ICG cell ``ICGx1_ASAP7_75t_R``
+   * - ``mxu_sync``
+     - top
+     - two-flop synchronizer
 
 SRAM ``u_sram_<n>`` has n = 4·bank + 2·buffer + half, where buffer 0 holds activations,
 buffer 1 weights, and half 0 bytes 0 to 7. A bank read therefore gives a whole column and
 a whole row from four macros.
 
+Clock gating
+------------
+
+Wide data registers that load only on some cycles sit behind ``mxu_clock_gate``, with the
+register's load condition as the enable:
+
+- top: the two load skid slots, the E2 capture register, the 15 result FIFO rows and the
+  ``res_data`` register
+- tile: the shadow accumulator of each processing element
+
+All other registers are clocked directly.
+
 Update pipeline
 ---------------
 
-Stages are counted from E0, the cycle in which the sequencer's address register holds the
-read address.
+Stages are counted from E0, the cycle in which the address register beside the macros
+holds the read address. The sequencer issues the update in the cycle before.
 
 .. list-table::
    :header-rows: 1
@@ -306,8 +326,8 @@ read address.
      - place
      - register
    * - E0
-     - top, sequencer
-     - SRAM address and chip enable
+     - top, ``mxu_sram``
+     - SRAM address and chip enable, with the update controls in the sequencer
    * - E1
      - SRAM
      - array read, data at the macro outputs
@@ -325,7 +345,8 @@ read address.
      - operand registers at the multiplier
    * - E6
      - PE
-     - product (sign, P, e, nan, zero)
+     - signed product and both alignment shifts, with the accumulator exponent tracked one
+       stage early
    * - E7
      - PE
      - accumulator, the one-cycle align-add loop
@@ -358,26 +379,32 @@ request (beat, order, rounding mode).
      - request at the tile pins (``drain_valid``, ``drain_index``, ``drain_column``, ``drain_stochastic``)
    * - D2
      - tile
-     - request register, shadow row read
-   * - D3, D4
-     - tile, drain lanes
-     - normalization, then rounding and saturation
+     - input register. The shadow row is read and \|S\| formed, and the LFSR steps at the end
+       of the cycle.
+   * - D3
+     - tile, drain lane
+     - read register (\|S\|, Lb, NaN flag, rounding byte). The leading digit and E0 are found.
+   * - D4
+     - tile, drain lane
+     - stage register (mantissa shift, E0). The mantissa is shifted, rounded and saturated.
    * - D5
      - tile
      - ``drain_data``, zero in every cycle without a result
    * - D6
      - top, spine north end
-     - gather register, the OR of four tiles per 32-bit group for both orders
+     - gather register, the order select and the OR of four tiles per 32-bit group
    * - D7
      - top, strip
-     - order select, result FIFO write register
-   * - D8
-     - top, strip
-     - result FIFO row, then the result port register
+     - ``res_data``, loaded from D6 when the FIFO is empty and through a FIFO row otherwise
 
-A drain request for product n must read the shadow between E8 of product n's last update
-and E7 of product n+1's last update. With the last update of product n in E0 at cycle a,
-its drain requests may be in D0 from cycle a + 6 on.
+Each drain lane has three stages. The first two end in the lane registers of D3 and D4,
+and the third ends in the tile output register of D5.
+
+A drain request reads the shadow three cycles after it issues, and a last update loads the
+shadow at the end of the eighth cycle after it issues. A drain request for product n must
+read the shadow between E8 of product n's last update and E7 of product n+1's last update.
+With these last updates issued in cycles d and d', the drain requests of product n may
+therefore issue from cycle d + 6 to cycle d' + 5.
 
 
 Flow control
@@ -409,44 +436,52 @@ pairing whatever the relative timing of the two ports.
 Result FIFO and credits
 -----------------------
 
-The last update of product n+1 loads the shadow eight cycles after it issues. By then
-every row of product n must have been read from the shadow, and every row read must have
-a place in the result FIFO even if ``res_ready`` falls. The sequencer therefore decides on
-the last update of a product, in the cycle before its E0, with two checks:
+The result FIFO holds 16 rows of 128 bits, 15 stored rows and the ``res_data`` register
+at its head. A credit counter in the sequencer starts at 16. A drain request takes a credit
+when it issues, and the credit comes back through a register in the cycle after its row is
+taken at the result port. Every row requested therefore has a place even if ``res_ready``
+falls.
 
-- the unread rows of the previous product fit in the cycles left before the shadow load
-  (eight read cycles, one row each), and
-- the free FIFO credits cover the rows of the previous product not yet requested, which
-  are then reserved.
+The sequencer decides on the last update of a product in the cycle in which it would issue.
+It issues only when all of these hold:
 
-A row takes its credit when its drain request enters D0, and the credit comes back
-through a register one cycle after the row leaves the FIFO head.
+- the previous product has started draining,
+- at most six of its rows are still to be requested, one for each issue cycle up to five
+  cycles after this one, and
+- the credits held now cover those rows.
 
-The depth follows from the worst case, K = 16 with ``res_ready`` held high, where drain
-runs one row per cycle without a gap. At the decision cycle the rows of the previous
-product hold credits as follows.
+Those rows then drain without a gap, because no other request can take their credits, so
+every row is read before the shadow is loaded again. A product starts draining six cycles
+after its own last update issues, or later if the previous product is still draining.
+
+The depth follows from the worst case, K = 16 with ``res_ready`` held high, in which the
+drain runs one row per cycle without a gap. At the decision cycle credits are held as
+follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 70 30
 
-   * - rows
+   * - held by
      - credits
-   * - unread at the shadow (two requested in D0 and D1, six reserved)
+   * - rows in D0 to D7, one per stage
      - 8
-   * - in flight between the shadow read and the FIFO (D2 to D7)
-     - 6
-   * - head row, leaving the FIFO in this cycle
-     - 1
    * - credit in the return register
      - 1
-   * - total, the FIFO depth
+   * - rows of the previous product still to be requested
+     - 6
+   * - total needed
+     - 15
+   * - FIFO depth
      - 16
 
-The FIFO has 16 rows of 128 bits. When the last updates of consecutive products are
-d > 16 cycles apart the count is max(0, 32 − d), so it only falls. With ``res_ready``
-high no update and no drain request waits for a credit when K ≥ 16. If the gather
-pipeline gains or loses a register, the depth changes by one row per register.
+A credit is back in the counter ten cycles after the request that took it, so at most nine
+are out while the drain runs freely. At K = 16 the next last update finds ten rows
+of the previous product requested, six left and seven credits held, so it issues and the
+last updates stay 16 cycles apart. For K > 16 fewer rows are left, max(0, 22 − K) when
+products follow back to back. So with ``res_ready`` high no update and no drain request
+waits for a credit when K ≥ 16. Each register added to the drain path or to the credit
+return needs one more credit, and the spare credit covers one such register.
 
 When ``res_ready`` is low the FIFO fills, credits run out and the sequencer holds the next
 product's last update. Updates stop at that point, its bank stays busy, and no result is
@@ -475,6 +510,15 @@ these ratios as ``FIGURE cycles_per_k``, which is 1.000 when no cycle is lost. T
 1.0.
 
 
+Latency
+=======
+
+With the slice idle and ``res_ready`` high, the first beat of a product is on the result
+port (``res_valid`` high) 10 cycles after its ``op_last`` is at the tile pins, which is
+K + 12 cycles after E0 of its first read. The latency from the command port is given in the
+interface specification.
+
+
 Resets
 ======
 
@@ -491,10 +535,10 @@ defined, and no port accepts a transfer while the logic behind it is in reset.
      - effect
    * - ``rst_n`` low (at least 4 ``clk`` cycles)
      - ``ld_ready``, ``cmd_ready`` and ``res_valid`` low. Banks, command queue and result
-       FIFO empty, products in flight dropped, every LFSR back to 32'h1D87_2B41. The tile
-       registers ``rst_n`` once before use. The ring keeps working and STATUS reports the
-       core in reset. The ready outputs rise no later than two cycles after the first
-       edge that samples ``rst_n`` high.
+       FIFO empty, products in flight dropped, every LFSR back to 32'h1D87_2B41. The top's
+       control logic takes ``rst_n`` from the pin. The tiles and the ring's core side take
+       a copy registered in the top one cycle later, and each tile registers it once more
+       before use. The ring keeps working and STATUS reports the core in reset.
    * - ``ring_rst_n`` low (at least 2 ``ring_clk`` cycles)
      - ``ring_out_valid`` low, ring input dropped, ring registers to their defaults, seed
        request cleared. The core keeps computing. After release the node drops words
@@ -514,11 +558,14 @@ two-flop synchronizers (``mxu_sync``) on the request and the acknowledge.
 - The holding register changes only on a SEED_CTRL write accepted while no transfer is
   busy, so it is stable whenever the request is high.
 - A ring reset clears the request without making a rising edge.
-- While ``rst_n`` is low the acknowledge follows the synchronized request.
+- The core-side request synchronizer and the acknowledge are not reset by ``rst_n``, so
+  the acknowledge follows the synchronized request while ``rst_n`` is low and no load is
+  made.
 
 So a ring reset alone never causes a load, ``rst_n`` alone never causes a load after its
 release, and no load uses data other than the last written seed and tile. The load
-reaches the tile on ``seed_data`` and its own ``seed_load`` strobe.
+reaches the tile on ``seed_data`` and its own ``seed_load`` strobe. The port timing around
+both resets and the seed cases at their edges are given in the interface specification.
 
 
 Scan
@@ -531,7 +578,7 @@ crosses a clock domain.
 
 - ``scan_en`` is buffered at the tile and never registered. A registered scan enable
   would itself shift and corrupt the chains, so no SE or TE pin is driven by a flop.
-- Clock gates take ``scan_en`` on their test enable.
+- Clock gates take ``scan_en`` on the SE pin of the ICG cell.
 - The top segments and chain 16 are stitched after placement by our placement-aware
   script, which never ends a chain on a synchronizer's first stage. In the RTL the top
   ``scan_out`` bits are tied low.
@@ -694,9 +741,10 @@ hold.
   385 um. With 1 um keep-outs each side its 8 um of rows hold about 3,100 um², and the
   registers plus twice their area in repeaters and hold buffers fill about 25%.
   The channel at y ≈ 3p serves six tiles over 231 um at the same density.
-- The result strip holds 2,048 FIFO flops (about 750 um²), the read mux (about 190 um²)
-  and the result port register, about 1,000 um² in 231 x 10 um, or 43%. A 5 um strip
-  would be 87% full before repair, which is why the southeast tiles move south.
+- The result strip holds the 1,920 flops of the 15 FIFO rows (about 700 um²), the read
+  mux (about 190 um²) and the ``res_data`` register, about 940 um² in 231 x 10 um, or
+  41%. A 5 um strip would be 81% full before repair, which is why the southeast tiles move
+  south.
 - The spine's north end (77 x 24 um, 1,850 um²) holds the swap mux and the gather
   registers, about 300 um², or 16%.
 
@@ -721,9 +769,13 @@ The period less the setup uncertainty leaves 1,220 ps.
    * - ring ports (2.5 ns outside)
      - 2,470 ps
      - about 160 um of wire to the ring node
-   * - E0 address to the SRAMs
+   * - issue to E0
      - 1,220 ps
-     - wire up the stack plus the macro setup, 50 ps typical and 55 ps with the 10% derate
+     - issue logic in the sequencer and the wire up the stack to the address registers in
+       ``mxu_sram``
+   * - E0 to the SRAMs
+     - 1,220 ps
+     - a short hop plus the macro setup, 50 ps typical and 55 ps with the 10% derate
    * - E1 to E2, SRAM read
      - 1,220 ps
      - 240 ps access (218 ps typical plus the 10% derate) and the capture setup
@@ -738,10 +790,14 @@ The period less the setup uncertainty leaves 1,220 ps.
      - a short hop across the channel to the pin and input register
    * - E7, accumulator loop
      - 1,220 ps
-     - exponent compare, 2-bit-step shift, 40-bit add, the tightest path
+     - 2-bit-step shift and 40-bit add, the tightest path (the exponent compare is done in E6)
    * - D5 to D6, drain
      - 1,220 ps
-     - about 300 um plus an OR of four
+     - about 300 um plus an OR of four and the order select
+   * - D6 to D7, result
+     - 1,220 ps
+     - up to about 230 um from the spine's north end along the strip to the FIFO rows and
+       ``res_data``
 
 The macro timing comes from a typical-only view, so every figure on the E0 to E2 paths is
 an estimate until a slow-corner view exists.
