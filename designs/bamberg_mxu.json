@@ -59,7 +59,8 @@
       "+test=resets",
       "+test=seed_resets",
       "+test=ring",
-      "+test=short_k"
+      "+test=short_k",
+      "+test=normalize"
     ]
   },
   "spec": "doc/spec.rst",

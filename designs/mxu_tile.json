@@ -49,7 +49,8 @@
       "+test=resets",
       "+test=seed_resets",
       "+test=ring",
-      "+test=short_k"
+      "+test=short_k",
+      "+test=normalize"
     ]
   },
   "spec": "doc/spec.rst",

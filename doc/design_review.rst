@@ -39,14 +39,14 @@ runs are named as in the testbench, and scripts by their check.
      - The bank frees in the cycle of its last read, and the two-beat skid lets the next
        fill write one cycle later. The cost K2 − K1 of a rise is inherent with single-port
        SRAMs and is stated, and the workload holds each K as a sustained run.
-     - workload, flow (K = 16 ping-pong, rise in K, slow load stream)
+     - workload, pacing (K = 16 ping-pong, rise in K, slow load stream)
    * - R4
      - At K = 16 a FIFO of about 12 rows held the last update one or two cycles per
        product.
      - medium
      - 16 rows (15 stored and the result port register). A gapless drain holds 9 credits
        and the last update may leave 6 rows to request, so 15 are needed.
-     - workload at K = 16, flow (``res_ready`` low at every phase)
+     - workload at K = 16, pacing (``res_ready`` low at every phase)
    * - R5
      - A toggle handshake with separate resets let ``ring_rst_n`` alone load tile 0 with the
        default seed, and ``rst_n`` alone reload the last tile after release.
@@ -54,7 +54,7 @@ runs are named as in the testbench, and scripts by their check.
      - Four-phase level handshake, load only on a rising request with the acknowledge low,
        request cleared by a ring reset without an edge, acknowledge following the request
        during ``rst_n``, seed and tile in a holding register.
-     - seeds, resets
+     - seed_resets, resets
    * - R6
      - A registered ``scan_en`` in the tile shifted its own pattern into SE and TE pins and
        corrupted all four tile chains.
@@ -107,7 +107,7 @@ runs are named as in the testbench, and scripts by their check.
        ports. A first command naming bank 1 hung or took the next fill.
      - high
      - Fill n pairs with command n and is written into the bank that command names.
-     - pairing, flow
+     - pairing, pacing
    * - C2
      - A 12-element tile cannot compute swapped products, because activations 12 to 15
        have no column.
@@ -120,4 +120,4 @@ runs are named as in the testbench, and scripts by their check.
      - high
      - The product is made two's complement first and then shifted arithmetically, so the
        case gives −56 (code 0xA8).
-     - edges, model tests
+     - short_k, model tests

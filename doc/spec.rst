@@ -817,8 +817,9 @@ Verification
 The reference model comes first and the self-checking top-level testbench is written
 from this specification apart from the RTL. It compares every result bit-exactly with the
 model in both rounding modes, both operand orders and both drain orders. Its runs are
-``workload``, ``random``, ``first_update``, ``flow``, ``pairing``, ``resets``, ``seeds``,
-``ring`` and ``edges``. Our own scripts add the scan shift simulation, a four-state Icarus
+``workload``, ``random``, ``first_update``, ``pacing``, ``pairing``, ``resets``,
+``seed_resets``, ``ring``, ``short_k`` and ``normalize`` (accumulator magnitudes with every
+leading base-4 digit at every processing element). Our own scripts add the scan shift simulation, a four-state Icarus
 run in which no control output is unknown after reset, flat timing across the 16
 instances with the per-instance slack of the operand and drain paths, and the floorplan
 check (utilization, SLVT share, keep-outs, pin sides, macro orientation, chains, routing
