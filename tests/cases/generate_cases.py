@@ -252,6 +252,80 @@ def random_traffic():
     return run
 
 
+ZERO_CODES = (0x00, 0xFF, 0x08, 0x78, 0x87, 0x40)
+CANCEL_PATTERNS = ("pair", "shifted", "below", "rise")
+
+
+def accumulate(x, y):
+    grid = [[Accumulator() for _ in range(16)] for _ in range(16)]
+    for slot, (xs, ys) in enumerate(zip(x, y)):
+        for i in range(16):
+            for j in range(16):
+                grid[i][j].update(product(xs[i], ys[j]), slot == 0)
+    return grid
+
+
+def cancelling_product(rng, rotation, pattern):
+    """Slots of X and Y that leave S = 0 at Lb = 22 to 30 in every element."""
+    rows = [13 + (i + rotation) % 3 for i in range(16)]
+    columns = [9 + 3 * ((j + rotation // 3) % 3) for j in range(16)]
+
+    def code(sign, exponent, mantissas=range(1, 8)):
+        return operand(sign, exponent, rng.choice([m for m in mantissas if exponent < 15 or m < 7]))
+
+    def flipped(codes):
+        return [negative(c) for c in codes]
+
+    def signs():
+        return [rng.random() < 0.5 for _ in range(16)]
+
+    # the largest product sets Lb = rows[i] + columns[j]
+    high_x = [code(sign, exponent) for sign, exponent in zip(signs(), rows)]
+    high_y = [code(sign, exponent) for sign, exponent in zip(signs(), columns)]
+    high = (high_x, high_y)
+    cancel = (flipped(high_x), high_y) if rng.random() < 0.5 else (high_x, flipped(high_y))
+
+    # +1 at bit 0 of the final alignment
+    unit_x = [operand(0, exponent - 4, 1) for exponent in rows]
+    unit_y = [operand(0, exponent - 8, 1) for exponent in columns]
+
+    if pattern == "pair":
+        slots = [high, cancel]
+
+    elif pattern == "shifted":
+        # A term at e <= 6 is shifted out when the exponent rises, leaving -1 where it was negative.
+        low_x, repair_x = [], []
+        for unit in unit_x:
+            sign = rng.random() < 0.5
+            zero = rng.random() < 0.2
+            low_x.append(rng.choice(ZERO_CODES) if zero else code(sign, rng.randint(0, 3)))
+            repair_x.append(unit if sign and not zero else rng.choice(ZERO_CODES))
+        low_y = [code(0, rng.randint(0, 3)) for _ in range(16)]
+        tail = [cancel, (repair_x, unit_y)]
+        rng.shuffle(tail)
+        slots = [(low_x, low_y), high] + tail
+
+    elif pattern == "below":
+        # An odd product placed below bit 0 and its negation truncate to -1 together.
+        low_x = [code(sign, exponent - 4 - rng.randint(0, 9), (1, 3, 5, 7))
+                 for sign, exponent in zip(signs(), rows)]
+        low_y = [code(sign, exponent - 9 - rng.randint(0, exponent - 9), (1, 3, 5, 7))
+                 for sign, exponent in zip(signs(), columns)]
+        tail = [(low_x, low_y), (flipped(low_x), low_y), (unit_x, unit_y), cancel]
+        rng.shuffle(tail)
+        slots = [high] + tail
+
+    else:
+        # A term 1 to 12 digits below Lb realigns exactly when the exponent rises.
+        middle_x = [code(sign, exponent - rng.randint(0, 6)) for sign, exponent in zip(signs(), rows)]
+        middle_y = [code(sign, exponent - rng.randint(1, 6)) for sign, exponent in zip(signs(), columns)]
+        tail = [cancel, (flipped(middle_x), middle_y)]
+        rng.shuffle(tail)
+        slots = [(middle_x, middle_y), high] + tail
+
+    return [xs for xs, _ in slots], [ys for _, ys in slots]
+
+
 def first_update():
     run = Run("first_update", 3)
     rng = run.rng
@@ -292,6 +366,29 @@ def first_update():
                 if operands in directed:
                     assert run.results[16 * block:16 * block + 16] == [pack([directed[operands]] * 16)] * 16
                 bank ^= 1
+
+    # Products that cancel exactly after the exponent has risen above 21 must still give 0x00
+    # and never a zero mantissa under exponent Lb - 21.
+    reached = {}
+    combinations = [(swap, stochastic, column) for swap in (False, True) for stochastic in (False, True)
+                    for column in (False, True)]
+    for index, (swap, stochastic, column) in enumerate(combinations):
+        for rotation in range(9):
+            x, y = cancelling_product(rng, rotation, CANCEL_PATTERNS[(index + rotation) % len(CANCEL_PATTERNS)])
+            grid = accumulate(x, y)
+            for i in range(16):
+                for j in range(16):
+                    assert grid[i][j].s == 0 and grid[i][j].lb > 21 and not grid[i][j].nan, (i, j, rotation)
+                    reached.setdefault((i, j, index), set()).add(grid[i][j].lb)
+
+            fill = run.add_fill([(ys, xs) if swap else (xs, ys) for xs, ys in zip(x, y)])
+            block = run.product(len(x), bank=bank, swap=swap, stochastic=stochastic, column=column, fill=fill)
+            assert run.results[16 * block:16 * block + 16] == [0] * 16
+            bank ^= 1
+
+    # coverage
+    for element, exponents in reached.items():
+        assert exponents == set(range(22, 31)), f"element {element} reaches Lb {sorted(exponents)}"
     return run
 
 
