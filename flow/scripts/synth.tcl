@@ -1,0 +1,46 @@
+source $::env(SCRIPTS_DIR)/synth_preamble.tcl
+read_checkpoint $::env(RESULTS_DIR)/1_1_yosys_canonicalize.rtlil
+hierarchy -check -top $::env(DESIGN_NAME)
+
+# GENERIC SYNTHESIS
+set synth_args [env_var_or_empty SYNTH_ARGS]
+if { $::env(SYNTH_HIERARCHICAL) } {
+  synth -run :fine
+  convert_liberty_areas
+  keep_hierarchy -min_cost $::env(SYNTH_MINIMUM_KEEP_SIZE)
+  synth -flatten -run coarse:fine {*}$synth_args
+} else {
+  synth -flatten -run :fine {*}$synth_args
+}
+synth -top $::env(DESIGN_NAME) -run fine: {*}$synth_args
+
+chformal -remove
+delete t:\$print
+renames -wire
+opt -purge
+
+# CLOCK GATES
+# Registers that share an enable get one ICG instead of a feedback mux each. The test enable is tied low
+# here and moved to scan_en when the flops are swapped for scan flops.
+clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size $::env(TILE_CLOCK_GATE_MIN_FLOPS)
+
+# FLOPS AND LATCHES
+if { [env_var_exists_and_non_empty LATCH_MAP_FILE] } {
+  techmap -map $::env(LATCH_MAP_FILE)
+}
+dfflibmap {*}$lib_args {*}$lib_dont_use_args
+opt
+setundef -zero
+
+# LOGIC
+log_cmd abc {*}$abc_args
+splitnets
+opt_clean -purge
+hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
+insbuf -buf {*}$::env(MIN_BUF_CELL_AND_PORTS)
+
+# REPORTS AND NETLIST
+tee -o $::env(REPORTS_DIR)/synth_check.txt check
+tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
+check -assert -mapped
+write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
