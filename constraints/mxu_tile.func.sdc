@@ -9,11 +9,19 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# SCAN ENABLE
+# Functional mode holds the scan enable low. The scan inputs' hold checks stay in place, so the flow
+# still repairs hold on the paths from each flop to the next one's scan input.
+set_case_analysis 0 [get_ports scan_en]
+
 # PORT ELECTRICALS
-# The clock port has no driving cell, because write_timing_model would add it to every arc of the
-# tile's views.
+# The clock port's driving cell is left out when the tile's timing views are written, because
+# write_timing_model would count it into every arc of the views.
 set inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+if {![info exists ::env(TILE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
@@ -26,11 +34,3 @@ set_input_delay {*}$outside -max 900 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 900 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
-
-# SCAN ENABLE
-# scan_en is left free in this mode so that the flow also repairs hold on the shift paths. It switches
-# only between shift and capture, which run on the 10 ns test clock, so its paths get eight core cycles
-# for setup.
-set_multicycle_path 8 -setup -from [get_ports scan_en]
-# The hold check of scan_en stays at the launch edge.
-set_multicycle_path 7 -hold -from [get_ports scan_en]

@@ -17,10 +17,13 @@ set_timing_derate -late -net_delay 1.05
 set_case_analysis 1 [get_ports scan_en]
 
 # PORT ELECTRICALS
-# The clock port has no driving cell, because write_timing_model would add it to every arc of the
-# tile's views.
+# The clock port's driving cell is left out when the tile's timing views are written, because
+# write_timing_model would count it into every arc of the views.
 set inputs [all_inputs -no_clocks]
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y $inputs
+if {![info exists ::env(TILE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
 set_load 5 [all_outputs]
 
 # PORT BUDGETS

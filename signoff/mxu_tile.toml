@@ -14,3 +14,22 @@ sdc = ["constraints/mxu_tile.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mxu_tile.shift.sdc"]
+
+# PORT BUDGETS
+# Every tile port is registered at the tile's edge, so the top keeps 900 ps of each cycle for the wires
+# between its network or gather registers and the tile.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.9]
+output_ns = [0.0, 0.9]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

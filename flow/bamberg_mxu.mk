@@ -1,0 +1,34 @@
+TOP_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+
+# TOP FLOW
+# The platform assigns DONT_USE_CELLS itself, so the list is given on the command line. DFFHQx4 is barred
+# because it has no scan twin.
+TOP_WORK ?= $(TOP_ROOT)/build/bamberg_mxu
+TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(TOP_ROOT)/flow/bamberg_mxu/config.mk \
+    WORK_HOME=$(TOP_WORK) \
+    NUM_CORES=4 \
+    DONT_USE_CELLS="$(TOP_DONT_USE)"
+TOP_RESULTS = $(TOP_WORK)/results/asap7/bamberg_mxu/base
+TOP_TILE_LEF ?= $(TOP_ROOT)/build/mxu_tile/results/asap7/mxu_tile/base/mxu_tile.lef
+
+.PHONY: top-synth top-floorplan top-place top-clean
+
+# Synthesis stops at the netlist, because the database needs the tile's abstract.
+top-synth:
+	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
+
+top-floorplan: $(TOP_TILE_LEF)
+	$(TOP_FLOW) floorplan
+
+top-place: $(TOP_TILE_LEF)
+	$(TOP_FLOW) place
+
+$(TOP_TILE_LEF):
+	@echo "The top needs the tile's abstract $@; build the tile first." >&2
+	@false
+
+top-clean:
+	rm -rf $(TOP_WORK)

@@ -1,0 +1,92 @@
+proc port_names {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} {
+      lappend names [$bterm getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+
+# Spreads the pins evenly from start to end along an edge, in list order, each on a track of its
+# layer. M5 pins sit on a horizontal edge and M4 pins on a vertical one. The pin reaches from the edge
+# into the die in the direction of inward (1 or -1).
+proc place_edge_pins {names layer edge inward start end} {
+  set length 0.192
+  set across [expr {$edge + $inward * $length / 2}]
+  set track_offset 0.012
+  set track_pitch 0.048
+  set count [llength $names]
+  set step [expr {$count > 1 ? ($end - $start) / double($count - 1) : 0}]
+  set placed {}
+  for {set i 0} {$i < $count} {incr i} {
+    set along [expr {$start + $i * $step}]
+    set along [expr {$track_offset + round(($along - $track_offset) / $track_pitch) * $track_pitch}]
+    if {$layer eq "M5"} {
+      place_pin -pin_name [lindex $names $i] -layer $layer -location [list $along $across] \
+        -pin_size [list 0.024 $length]
+    } else {
+      place_pin -pin_name [lindex $names $i] -layer $layer -location [list $across $along] \
+        -pin_size [list $length 0.024]
+    }
+    lappend placed [list [lindex $names $i] $layer $along]
+  }
+  return $placed
+}
+
+# LOAD AND COMMAND
+# The south edge below the spine. Load bits 0 to 191 feed SRAM columns 0 and 1 through the pin
+# channel, bits 192 to 255 feed column 2 through the east channel, where the command port, clock,
+# reset and scan pins also enter.
+set load_data [port_names ld_data*]
+set load_pins [concat {ld_valid ld_ready ld_last} [lrange $load_data 0 191]]
+set command_pins [concat [lrange $load_data 192 end] {cmd_valid cmd_ready} [port_names cmd_data*] \
+  {clk rst_n scan_en} [port_names scan_in*] [port_names scan_out*]]
+set margin 0.5
+place_edge_pins $load_pins M5 0 1 [expr {[lindex $sram_column_x 0] + $margin}] \
+  [expr {[lindex $sram_column_x 2] - $margin}]
+place_edge_pins $command_pins M5 0 1 [expr {[lindex $sram_column_x 2] + $margin}] \
+  [expr {$spine_east - $margin}]
+
+# RING
+# The west edge beside the pin channel at y = p, where the ring node sits.
+set ring_pins [concat {ring_clk ring_rst_n ring_in_valid} [port_names ring_in_data*] \
+  {ring_out_valid} [port_names ring_out_data*]]
+place_edge_pins $ring_pins M4 0 1 [expr {$base_y + $tile_side + $margin}] \
+  [expr {$base_y + $pitch - $margin}]
+
+# RESULTS
+# The two inner edges of the notch, starting at its corner, at a pitch of 0.576 um (12 M4 or M5
+# tracks, 9 M6 or M7 tracks). The south edge of the notch takes the handshake and bytes 0 to 7,
+# running east. The west edge takes bytes 8 to 15, running north.
+set result_data [port_names res_data*]
+set result_pitch 0.576
+set south_pins [concat {res_valid res_ready res_last} [lrange $result_data 0 63]]
+set west_pins [lrange $result_data 64 127]
+set first [expr {$corner_x + 2 * $result_pitch}]
+set south_placed [place_edge_pins $south_pins M5 $corner_y -1 $first \
+  [expr {$first + ([llength $south_pins] - 1) * $result_pitch}]]
+set first [expr {$corner_y + 2 * $result_pitch}]
+set west_placed [place_edge_pins $west_pins M4 $corner_x -1 $first \
+  [expr {$first + ([llength $west_pins] - 1) * $result_pitch}]]
+
+set order [open $::env(WORK_HOME)/result_pins.txt w]
+puts $order "# bamberg_mxu result pins, in um from the die origin; the notch corner is at ($corner_x, $corner_y)"
+puts $order "# pin layer edge x y"
+foreach pin $south_placed {
+  lassign $pin name layer along
+  puts $order [format "%-14s %s notch_south %8.3f %8.3f" $name $layer $along $corner_y]
+}
+foreach pin $west_placed {
+  lassign $pin name layer along
+  puts $order [format "%-14s %s notch_west  %8.3f %8.3f" $name $layer $corner_x $along]
+}
+close $order
+
+# CHECK
+# The flow skips its own pin placer once FOOTPRINT_TCL is set, so every pin must have a place here.
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [llength [$bterm getBPins]] == 0} {
+    utl::error FLW 311 "Pin [$bterm getName] has no place on the floorplan."
+  }
+}

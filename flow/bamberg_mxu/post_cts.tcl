@@ -1,0 +1,130 @@
+source $::env(TOP_SCRIPTS)/grid.tcl
+
+# SRAM CLOCK PINS
+# Each SRAM joins the leaf net of the register that drives its chip enable, so it is clocked with the
+# registers that launch into it.
+proc clock_net_behind {pin} {
+  for {set step 0} {$step < 8} {incr step} {
+    set driver [[$pin getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+      return NULL
+    }
+    set inst [$driver getInst]
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      return [$clock_pin getNet]
+    }
+    set pin [$inst findITerm A]
+    if {$pin eq "NULL"} {
+      return NULL
+    }
+  }
+  return NULL
+}
+
+foreach pin $::sram_clock_pins {
+  set inst [$pin getInst]
+  set leaf [clock_net_behind [$inst findITerm ce_in]]
+  if {$leaf eq "NULL"} {
+    utl::error FLW 331 "No register clock found behind [$inst getName]/ce_in."
+  }
+  $pin connect $leaf
+  utl::info FLW 332 "[$inst getName]/clk hangs on [$leaf getName]."
+}
+
+# TIMING AFTER THE TREE
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+estimate_parasitics -placement
+
+# TILE CLOCK PINS
+# Each tile builds its own tree, so its clock pin must arrive at the top registers' mean latency less
+# the tile's insertion delay, which is read from the max_clock_tree_path arc of its Liberty view. A
+# tile pin that is late moves to the clock net nearest in time ahead of it; one that is early gets
+# buffers in front of it.
+proc liberty_insertion {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  if {![regexp {max_clock_tree_path.*?values\s*\(\s*"([^"]+)"} $text -> values]} {
+    return ""
+  }
+  set total 0.0
+  set numbers [split [string map {" " ""} $values] ","]
+  foreach number $numbers {
+    set total [expr {$total + $number}]
+  }
+  return [expr {$total / [llength $numbers]}]
+}
+
+# The arrival is read from the timer's paths, which are stale after an edit until timing is updated.
+proc pin_arrival {pin} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[lindex [get_pins $pin] 0] vertices] 0] rise 1]
+  if {![dict exists $arrivals clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrivals clk slow]]
+}
+
+set insertion [liberty_insertion $::env(TILE_SLOW_LIB)]
+set tolerance 10
+if {$insertion eq ""} {
+  utl::warn FLW 333 "The tile Liberty has no max_clock_tree_path arc, so tile clock pins are left as built."
+} else {
+  set target [expr {[mean_clock_arrival clk slow] - $insertion}]
+  utl::info FLW 334 [format "Tile clock pins aim at %.1f ps (insertion %.1f ps)." $target $insertion]
+
+  # clock nets of the built tree, with the arrival at their drivers
+  set tree_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    set arrival [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+    if {$arrival ne ""} {
+      lappend tree_nets [list $net $arrival {*}[[$driver getInst] getLocation]]
+    }
+  }
+
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "mxu_tile"} {
+      continue
+    }
+    set pin_name "[$inst getName]/clk"
+    set error [expr {[pin_arrival $pin_name] - $target}]
+    set pin [$inst findITerm clk]
+    if {$error > $tolerance} {
+      set pin_box [$pin getBBox]
+      set best ""
+      foreach candidate $tree_nets {
+        lassign $candidate net arrival x y
+        set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+        if {$distance > [to_dbu $pitch]} {
+          continue
+        }
+        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+          set best $candidate
+        }
+      }
+      if {$best ne ""} {
+        $pin disconnect
+        $pin connect [lindex $best 0]
+        estimate_parasitics -placement
+      }
+    }
+    for {set added 0} {$added < 8 && [pin_arrival $pin_name] - $target < -$tolerance} {incr added} {
+      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin_name] \
+        -buffer_name "[$inst getName]_clock_aim_$added" -net_name "[$inst getName]_clock_aim_$added"
+      estimate_parasitics -placement
+    }
+    utl::info FLW 335 [format "%s/clk arrives at %.1f ps, %.1f ps from its aim." [$inst getName] \
+      [pin_arrival $pin_name] [expr {[pin_arrival $pin_name] - $target}]]
+  }
+}
+report_clock_skew -include_internal_latency
+
+# REPAIR
+repair_timing_helper
+detailed_placement
