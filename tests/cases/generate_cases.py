@@ -584,12 +584,38 @@ WIDE = 7          # column mantissa of the wide slots
 LINE_DIGITS = 18  # digits 0 to 17, reached by one line program per row or column
 TOP_DIGIT = 18    # |S| stays below 2^38, and digit 18 takes 84 products of 49
 TOP_K = (86, 170)  # leading one at bit 36 and at bit 37
+LOWEST_DIGITS = 14  # lowest nonzero digits 0 to 13, one line program per row or column
 
 
 def operand(sign, exponent, mantissa):
     code = exponent << 3 | mantissa
     assert magnitude(code) != NAN
     return negative(code) if sign else code
+
+
+def split_terms(value, top, rng):
+    """Lead, wide and fine terms whose products sum exactly to value, led at exponent top."""
+    low = max(0, 24 - 2 * top)
+    assert value & (1 << low) - 1 == 0
+
+    # digits 12 and up at the top exponent
+    upper = value >> 24
+    wide = []
+    if upper:
+        first = upper % 7 or 7
+        leads = [(0, top, first)]
+        rest = (upper - first) // 7
+        wide = [7] * (rest // 7) + ([rest % 7] if rest % 7 else [])
+    else:
+        anchor = rng.randint(1, 6)
+        leads = [(0, top, anchor), (1, top, anchor)]
+
+    # lower digits
+    fine = []
+    for position in range(low, 24, 2):
+        if (value >> position) & 3:
+            fine.append((0, top - (24 - position) // 2, (value >> position) & 3))
+    return leads, wide, fine
 
 
 def line_program(digit, lift, flavor, high, rng):
@@ -614,23 +640,7 @@ def line_program(digit, lift, flavor, high, rng):
         if flavor in (1, 3):
             value |= 1 << rng.randrange(low, shift - 1)
 
-    # digits 12 and up at the top exponent
-    upper = value >> 24
-    wide = []
-    if upper:
-        first = upper % 7 or 7
-        leads = [(0, top, first)]
-        rest = (upper - first) // 7
-        wide = [7] * (rest // 7) + ([rest % 7] if rest % 7 else [])
-    else:
-        anchor = rng.randint(1, 6)
-        leads = [(0, top, anchor), (1, top, anchor)]
-
-    # lower digits
-    fine = []
-    for position in range(low, 24, 2):
-        if (value >> position) & 3:
-            fine.append((0, top - (24 - position) // 2, (value >> position) & 3))
+    leads, wide, fine = split_terms(value, top, rng)
 
     # A product below bit 0 is truncated and changes only the sticky bits from digit 3 on.
     if digit >= 3 and top >= 13 and rng.random() < 0.6:
@@ -646,22 +656,52 @@ def line_product(run, digits, signs, high_parity):
         lift = rng.randint(max(0, digit - 15), min(digit, 7))
         programs.append(line_program(digit, lift, (digit + line) % 4, digit % 2 == high_parity, rng))
     exponents = [rng.randint(7, 14) for _ in range(16)]
+    return assemble(rng, programs, signs, exponents)
+
+
+def assemble(rng, programs, signs, exponents, flips=(0,) * 16):
+    """Slots of X (one line program per row, negated where flipped) and the column constants Y."""
     wide_slots = max(len(wide) for _, wide, _ in programs)
     fine_slots = max(len(fine) for _, _, fine in programs)
     k = 2 + wide_slots + fine_slots
 
     lines = []
-    for leads, wide, fine in programs:
+    for (leads, wide, fine), flip in zip(programs, flips):
         top = leads[0][1]
         slots = leads + [None] * (2 - len(leads))
         slots += [(0, top, mantissa) for mantissa in wide] + [None] * (wide_slots - len(wide))
         slots += fine + [None] * (fine_slots - len(fine))
         zero = rng.choice((0x00, 0xFF, 0x78, 0x87, 0x40))
-        lines.append([zero if slot is None else operand(*slot) for slot in slots])
+        codes = [zero if slot is None else operand(*slot) for slot in slots]
+        lines.append([negative(code) for code in codes] if flip else codes)
     mantissas = [1, 1] + [WIDE] * wide_slots + [1] * fine_slots
     constants = [[operand(signs[column], exponents[column], mantissas[slot]) for column in range(16)]
                  for slot in range(k)]
     return [[lines[line][slot] for line in range(16)] for slot in range(k)], constants
+
+
+def sticky_program(lowest, highest, rng):
+    """Terms of a line whose sum has its half bit set, an even kept mantissa and one nonzero digit below.
+
+    Column exponents are drawn from 6 to 14, so the leading digit plus the top exponent is held to
+    16 to 22 (21 for a kept mantissa of 6). E0 then stays within 1 to 15 and clear of saturation.
+    """
+    while True:
+        digit = rng.randint(lowest + 2, highest)
+        mantissa = 2 if digit == TOP_DIGIT else rng.choice((2, 4, 6))
+        bottom = max(0, 12 - lowest, 16 - digit)
+        ceiling = min(15, (21 if mantissa == 6 else 22) - digit)
+        if bottom <= ceiling:
+            break
+    top = rng.randint(bottom, ceiling)
+
+    value = mantissa << 2 * digit - 1 | 1 << 2 * digit - 2 | rng.randint(1, 3) << 2 * lowest
+    return split_terms(value, top, rng)
+
+
+def sticky_product(rng, lowests, highest, signs, flips):
+    programs = [sticky_program(lowest, highest, rng) for lowest in lowests]
+    return assemble(rng, programs, signs, [rng.randint(6, 14) for _ in range(16)], flips)
 
 
 def top_digit_product(rng, parity):
@@ -676,15 +716,16 @@ def top_digit_product(rng, parity):
 
 
 def classify(s, lb):
-    """Leading digit, E0, kept mantissa, half and sticky bits of an accumulator."""
+    """Leading digit, E0, kept mantissa, half bit, bits below it and lowest nonzero digit of an accumulator."""
     size = abs(s)
     digit = (size.bit_length() - 1) // 2
+    lowest = ((size & -size).bit_length() - 1) // 2
     exponent = max(0, digit + lb - 21)
     shift = 2 * exponent - 2 * lb + 41
     if shift <= 0:
-        return digit, exponent, size << -shift, 0, 0
-    sticky = shift > 1 and size & ((1 << shift - 1) - 1) != 0
-    return digit, exponent, size >> shift, size >> shift - 1 & 1, int(sticky)
+        return digit, exponent, size << -shift, 0, 0, lowest
+    below = size & (1 << shift - 1) - 1 if shift > 1 else 0
+    return digit, exponent, size >> shift, size >> shift - 1 & 1, below, lowest
 
 
 def normalize():
@@ -693,6 +734,7 @@ def normalize():
     seen = {(i, j): set() for i in range(16) for j in range(16)}
     leading = {(i, j): set() for i in range(16) for j in range(16)}
     nearest = {(i, j): set() for i in range(16) for j in range(16)}
+    decided = {(i, j): set() for i in range(16) for j in range(16)}
     events = set()
 
     def add(x, y, stochastic):
@@ -713,13 +755,16 @@ def normalize():
                 s, lb = grid[i][j].s, grid[i][j].lb
                 beat, byte = (j, i) if column else (i, j)
                 result = magnitude(run.results[16 * block + beat] >> 8 * byte & 0xFF)
-                digit, exponent, mantissa, half, sticky = classify(s, lb)
+                digit, exponent, mantissa, half, below, lowest = classify(s, lb)
                 if s == 0 or exponent == 0 or exponent > 15:
                     continue
                 seen[i, j].add((digit, s < 0, stochastic))
                 leading[i, j].add(abs(s).bit_length() - 1)
                 if not stochastic and digit >= 2:
-                    nearest[i, j].add((half, sticky))
+                    nearest[i, j].add((half, int(below != 0)))
+                if (not stochastic and half and mantissa % 2 == 0 and below and below >> 2 * lowest < 4
+                        and result == exponent << 3 | mantissa + 1):
+                    decided[i, j].add((lowest, s < 0))
                 if mantissa == 7 and result >> 3 == exponent + 1:
                     events.add(("next exponent", stochastic))
                 if exponent == 15 and mantissa == 7:
@@ -741,6 +786,22 @@ def normalize():
             for parity in (0, 1):
                 add(*top_digit_product(rng, parity), parity == 1)
 
+    # Sticky alone rounds up, from a single nonzero digit anywhere below the half bit. Digits
+    # 0 to 13 move through the lines with both signs per element, and digits 14 to 16 need a leading
+    # digit of 16 to 18 and take whole products of their own.
+    for n in range(LOWEST_DIGITS):
+        for across in (False, True):
+            lowests = [(n + line) % LOWEST_DIGITS for line in range(16)]
+            signs = [(n + other + across) % 2 for other in range(16)]
+            lines, constants = sticky_product(rng, lowests, 15, signs, (0,) * 16)
+            add(*((constants, lines) if across else (lines, constants)), False)
+    flips = [line % 2 for line in range(16)]
+    for lowest in range(LOWEST_DIGITS, TOP_DIGIT - 1):
+        for across in (False, True):
+            signs = [(other + across) % 2 for other in range(16)]
+            lines, constants = sticky_product(rng, [lowest] * 16, TOP_DIGIT, signs, flips)
+            add(*((constants, lines) if across else (lines, constants)), False)
+
     # coverage
     for element in seen:
         for digit in range(TOP_DIGIT + 1):
@@ -749,6 +810,8 @@ def normalize():
             assert signs == {False, True} and modes == {False, True}, f"element {element} digit {digit}"
         assert leading[element] == set(range(2 * TOP_DIGIT + 2)), f"element {element} leading ones"
         assert len(nearest[element]) == 4, f"element {element} rounds with {sorted(nearest[element])}"
+        missing = {(lowest, sign) for lowest in range(TOP_DIGIT - 1) for sign in (False, True)} - decided[element]
+        assert not missing, f"element {element} lacks sticky decisions at {sorted(missing)}"
     assert events == {("next exponent", False), ("next exponent", True), ("saturated", False),
                       ("saturated", True)}, sorted(events)
     return run
