@@ -6,7 +6,8 @@ FLOW_HOME ?= /opt/orfs/flow
 # because it has no scan twin.
 TOP_WORK ?= $(TOP_ROOT)/build/bamberg_mxu
 TOP_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-TOP_FLOW = $(MAKE) -C $(FLOW_HOME) \
+# ORFS stages must run one after another, so a parallel caller's jobs are kept out of it.
+TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(TOP_ROOT)/flow/bamberg_mxu/config.mk \
     WORK_HOME=$(TOP_WORK) \
     NUM_CORES=4 \
