@@ -65,6 +65,7 @@ set_false_path -hold -from [get_clocks ring_clk] -to $ring_to_core_sync
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to $core_to_ring_sync
 set_false_path -hold -from [get_clocks clk] -to $core_to_ring_sync
 
+# Holding register of the ring node into the core domain, quasi-static while a transfer is busy
 set seed_holding [get_cells {u_ring/hold_seed* u_ring/hold_tile*}]
 set_max_delay 1250 -ignore_clock_latency -from $seed_holding -to [get_clocks clk]
 set_false_path -hold -from $seed_holding -to [get_clocks clk]

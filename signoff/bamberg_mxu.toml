@@ -18,3 +18,6 @@ sdc = ["constraints/bamberg_mxu.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/bamberg_mxu.shift.sdc"]
+
+[[macro]]
+name = "mxu_tile"
