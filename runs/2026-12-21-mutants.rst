@@ -34,3 +34,7 @@ survivor (629 s, the same survivor), because the mutant sits in the search for t
 lowest nonzero digit, not the leading one. The run was then extended with
 nearest-even cases in which the half bit is set, the kept mantissa is even and the
 only sticky bits lie in one base-4 digit, for every digit below the half bit.
+
+With the extended run the top's mutant check left no survivor (687 s, three
+threads). The same result came from the CI run of a clean clone (595 s, four
+threads).
