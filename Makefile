@@ -5,6 +5,7 @@ export TMPDIR := /tmp
 
 include flow/mxu_tile.mk
 include flow/bamberg_mxu.mk
+include scripts/checks.mk
 
 LEVELS = mxu_tile bamberg_mxu
 FUNCTION_CHECKS = lock,design,bench,mutants
@@ -14,7 +15,7 @@ FUNCTION_CHECKS = lock,design,bench,mutants
 # CONTINUOUS INTEGRATION
 # The function checks, the tile's placement and the top's synthesis are independent, so 'make -j3 test' runs
 # them side by side.
-test: model-test function early floorplan-check
+test: model-test function early floorplan-check reset-xcheck scan-shift-tile
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
@@ -36,6 +37,9 @@ early-bamberg_mxu: top-synth
 	$(SIGNOFF) run signoff/bamberg_mxu.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/bamberg_mxu.early
 
 floorplan-check: tile-check
+
+# The scan shift runs on the tile that CI has just placed.
+scan-shift-tile: tile-place
 
 lint:
 	verilator --lint-only -Wall --top-module bamberg_mxu $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/bamberg_mxu.json'))['files']))") tb/models/fakeram_256x64.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
