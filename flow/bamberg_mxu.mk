@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
 TOP_RESULTS = $(TOP_WORK)/results/asap7/bamberg_mxu/base
 TOP_TILE_LEF ?= $(TOP_ROOT)/build/mxu_tile/results/asap7/mxu_tile/base/mxu_tile.lef
 
-.PHONY: top-synth top-floorplan top-place top-clean
+.PHONY: top-synth top-floorplan top-place top-timing top-pictures top-clean
 
 # Synthesis stops at the netlist, because the database needs the tile's abstract.
 top-synth:
@@ -26,6 +26,24 @@ top-floorplan: $(TOP_TILE_LEF)
 
 top-place: $(TOP_TILE_LEF)
 	$(TOP_FLOW) place
+
+# REPORTS
+# Timing is read with the slow corner alone, as sign-off reads it.
+top-timing: $(TOP_TILE_LEF)
+	$(TOP_FLOW) CORNERS=slow run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/timing_groups.tcl \
+	    RUN_LOG_NAME_STEM=3_timing_groups
+
+TOP_PICTURES = $(TOP_WORK)/pictures
+TOP_PICTURE = xvfb-run -a openroad -no_init -no_splash -exit $(TOP_ROOT)/flow/bamberg_mxu/pictures.tcl
+
+top-pictures:
+	mkdir -p $(TOP_PICTURES)
+	PICTURE_ODB=$(TOP_RESULTS)/2_floorplan.odb PICTURE_PNG=$(TOP_PICTURES)/floorplan.png \
+	    PICTURE_VIEW=plain $(TOP_PICTURE)
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(TOP_PICTURES)/placed_units.png \
+	    PICTURE_VIEW=units $(TOP_PICTURE)
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(TOP_PICTURES)/placed_density.png \
+	    PICTURE_VIEW=density $(TOP_PICTURE)
 
 $(TOP_TILE_LEF):
 	@echo "The top needs the tile's abstract $@; build the tile first." >&2

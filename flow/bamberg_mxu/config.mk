@@ -49,6 +49,12 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_SCRIPT = $(SHARED_SCRIPTS)/synth.tcl
 export TILE_CLOCK_GATE_MIN_FLOPS = 4
 
+# SCAN
+# The shared swap script finds its helpers under TILE_SCRIPTS. The chains are stitched after global
+# placement, by location.
+export TILE_SCRIPTS = $(SHARED_SCRIPTS)
+export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
+
 # CORNERS FOR REPAIR
 # The fakeram has a typical view only, so it stands in both lists.
 export CORNERS = slow fast
@@ -83,6 +89,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export PRE_RESIZE_TCL = $(TOP_SCRIPTS)/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/post_place.tcl
 
 # CLOCK TREE
 # The port budgets count from the tree's mean arrival, so the SDC is read again once the tree is built.

@@ -1,3 +1,11 @@
+# SCAN FLOPS
+source $::env(SHARED_SCRIPTS)/scan_swap.tcl
+
+# The swap makes every flop anew, which strips the old flops from the crossing exceptions and leaves
+# them covering every path from clk or ring_clk. The timer's constraints are cleared and read again.
+sta::clear_sta
+source $::env(TOP_SDC)
+
 source $::env(TOP_SCRIPTS)/grid.tcl
 
 # NOTCH

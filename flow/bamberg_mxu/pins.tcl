@@ -34,14 +34,29 @@ proc place_edge_pins {names layer edge inward start end} {
   return $placed
 }
 
+# SCAN PORTS
+# Chains 4, 8, 9, 12, 13 and 14 start in the tiles that face the channel at y = 3p, and their scan
+# ports enter on the west edge beside that channel. From the south edge, scan_in missed its input
+# budget by up to 100 ps on the way to tiles 12 and 14. The other chains enter with the command port.
+set west_scan_pins {}
+foreach chain {12 14 8 13 4 9} {
+  lappend west_scan_pins "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+set south_scan_pins {}
+foreach name [concat [port_names scan_in*] [port_names scan_out*]] {
+  if {$name ni $west_scan_pins} {
+    lappend south_scan_pins $name
+  }
+}
+
 # LOAD AND COMMAND
 # The south edge below the spine. Load bits 0 to 191 feed SRAM columns 0 and 1 through the pin
 # channel, bits 192 to 255 feed column 2 through the east channel, where the command port, clock,
-# reset and scan pins also enter.
+# reset, scan enable and the other scan ports also enter.
 set load_data [port_names ld_data*]
 set load_pins [concat {ld_valid ld_ready ld_last} [lrange $load_data 0 191]]
 set command_pins [concat [lrange $load_data 192 end] {cmd_valid cmd_ready} [port_names cmd_data*] \
-  {clk rst_n scan_en} [port_names scan_in*] [port_names scan_out*]]
+  {clk rst_n scan_en} $south_scan_pins]
 set margin 0.5
 place_edge_pins $load_pins M5 0 1 [expr {[lindex $sram_column_x 0] + $margin}] \
   [expr {[lindex $sram_column_x 2] - $margin}]
@@ -54,6 +69,10 @@ set ring_pins [concat {ring_clk ring_rst_n ring_in_valid} [port_names ring_in_da
   {ring_out_valid} [port_names ring_out_data*]]
 place_edge_pins $ring_pins M4 0 1 [expr {$base_y + $tile_side + $margin}] \
   [expr {$base_y + $pitch - $margin}]
+
+# scan ports beside the channel at y = 3p
+place_edge_pins $west_scan_pins M4 0 1 [expr {$base_y + 2 * $pitch + $tile_side + $margin}] \
+  [expr {$base_y + 3 * $pitch - $margin}]
 
 # RESULTS
 # The two inner edges of the notch, starting at its corner, at a pitch of 0.576 um (12 M4 or M5

@@ -1,0 +1,76 @@
+Runs
+====
+
+One row per run that reached a stage worth recording. Times are at SS with 5% OCV
+unless noted; hold is the worst hold slack at the stage. A dash means the stage
+does not give the figure.
+
+.. list-table::
+   :header-rows: 1
+
+   * - date
+     - level
+     - run
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - 2026-12-21
+     - ``mxu_tile``
+     - trial synthesis
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 3,014
+     - ``2026-12-21-trial-synthesis.rst``
+   * - 2026-12-21
+     - ``bamberg_mxu``
+     - trial synthesis
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - about 2,630
+     - ``2026-12-21-trial-synthesis.rst``
+   * - 2026-12-21
+     - ``mxu_tile``
+     - LVT, RVT, SLVT
+     - detailed placement
+     - +158
+     - 0
+     - -
+     - -
+     - -
+     - -
+     - ``2026-12-21-tile-placement.rst``
+   * - 2026-12-21
+     - ``mxu_tile``
+     - LVT, RVT
+     - detailed placement
+     - +131
+     - 0
+     - +14 (ideal clock)
+     - -
+     - -
+     - 3,155
+     - ``2026-12-21-tile-placement.rst``
+   * - 2026-12-21
+     - ``bamberg_mxu``
+     - real tile views
+     - detailed placement
+     - +108.5 (+6.6 with tile clocks early)
+     - 0
+     - -16 (ideal clock)
+     - -
+     - -
+     - 102,901 (with macros)
+     - ``2026-12-21-top-placement.rst``
