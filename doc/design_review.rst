@@ -85,9 +85,9 @@ runs are named as in the testbench, and scripts by their check.
      - The spine's north end (about 77 x 24 um) could not hold the network, gather, swap and
        FIFO at a usable density.
      - medium
-     - The SRAM stack starts at the south edge, the E3 registers move to the channels
-       beside their tiles, and the FIFO and result registers move to the strip under the
-       notch.
+     - The SRAM stack starts at the south edge and the E3 registers move to the channels
+       beside their tiles. The measured tile widened the spine to 97 um, so the FIFO and
+       result registers stay at its north end, beside the result pins (20.3% placed).
      - trial placement record in runs/
    * - R11
      - A top tree balanced to the tile clock pins clocked tile registers about 85 ps late,

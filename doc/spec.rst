@@ -394,7 +394,7 @@ request (beat, order, rounding mode).
      - top, spine north end
      - gather register, the order select and the OR of four tiles per 32-bit group
    * - D7
-     - top, strip
+     - top, spine north end
      - ``res_data``, loaded from D6 when the FIFO is empty and through a FIFO row otherwise
 
 Each drain lane has three stages. The first two end in the lane registers of D3 and D4,
@@ -660,9 +660,10 @@ horizontal channel at y ≈ p or y ≈ 3p.
   repeaters and the taps of the top clock tree.
 - Vertical channels carry wires only, because their rows are too short for taps.
 - The top routes over the tiles on M6 and M7.
-- In the southeast quadrant both tile rows sit 5 um south of their places' centres,
-  which widens the space under the notch's horizontal inner edge to a 10 um strip. The
-  result FIFO and the result port registers sit in that strip, next to the result pins.
+- The result FIFO and the result port registers sit at the spine's north end, which is
+  the L's inner corner and lies beside the result pins. A strip along the notch's
+  horizontal inner edge was planned for them, but a placement fence there broke global
+  placement, and the measured spine is wide enough (see the next section).
 
 Pins
 ----
@@ -741,12 +742,13 @@ hold.
   385 um. With 1 um keep-outs each side its 8 um of rows hold about 3,100 um², and the
   registers plus twice their area in repeaters and hold buffers fill about 25%.
   The channel at y ≈ 3p serves six tiles over 231 um at the same density.
-- The result strip holds the 1,920 flops of the 15 FIFO rows (about 700 um²), the read
-  mux (about 190 um²) and the ``res_data`` register, about 940 um² in 231 x 10 um, or
-  41%. A 5 um strip would be 81% full before repair, which is why the southeast tiles move
-  south.
-- The spine's north end (77 x 24 um, 1,850 um²) holds the swap mux and the gather
-  registers, about 300 um², or 16%.
+- The FIFO holds the 1,920 flops of its 15 rows (about 700 um²), the read mux (about
+  190 um²) and the ``res_data`` register. With the estimated 77 um spine its north end
+  would have been too full, so the plan first put the FIFO in a strip under the notch.
+- As placed, the tile is 76.68 um square, so p = 86.68 um and the bounding rectangle
+  is 520.1 x 346.7 um. The southeast tiles sit flush with the east edge, which leaves
+  the spine 97 um wide. Its north end (107 x 47 um of rows, 4,835 um²) then holds the
+  FIFO, the swap mux and the gather registers at 20.3% utilization after placement.
 
 Timing budgets
 --------------
@@ -765,7 +767,7 @@ The period less the setup uncertainty leaves 1,220 ps.
      - wire to a port register within 20 um of the pin
    * - ``res_*`` outputs (450 ps outside)
      - 770 ps
-     - port register in the strip beside the pins
+     - port register at the spine's north end beside the pins
    * - ring ports (2.5 ns outside)
      - 2,470 ps
      - about 160 um of wire to the ring node
@@ -796,8 +798,7 @@ The period less the setup uncertainty leaves 1,220 ps.
      - about 300 um plus an OR of four and the order select
    * - D6 to D7, result
      - 1,220 ps
-     - up to about 230 um from the spine's north end along the strip to the FIFO rows and
-       ``res_data``
+     - a short hop inside the spine's north end to the FIFO rows and ``res_data``
 
 The macro timing comes from a typical-only view, so every figure on the E0 to E2 paths is
 an estimate until a slow-corner view exists.
