@@ -17,7 +17,7 @@ runs are named as in the testbench, and scripts by their check.
      - failing case
      - severity
      - fix, or reason for none
-     - covered by
+     - test or run
    * - R1
      - A product whose first update was zero or NaN inherited the previous product's
        exponent or NaN flag. After 0x7E·0x7E, a zero then fifteen 1.0·1.0 updates gave 0x00
@@ -61,7 +61,7 @@ runs are named as in the testbench, and scripts by their check.
      - high
      - ``clk`` and ``scan_en`` are not registered at the tile, and no SE or TE pin is driven
        by a flop.
-     - scan shift, floorplan check
+     - scan shift (run on the placed netlists of both levels), floorplan check
    * - R7
      - Without framing a ring reset in mid-packet left downstream nodes one word off for
        good, and a data word could be read as a header.
@@ -95,13 +95,13 @@ runs are named as in the testbench, and scripts by their check.
      - medium
      - The top tree aims each tile clock pin at the top latency less the tile insertion
        delay from its Liberty view.
-     - flat timing
+     - flat timing after the top's clock tree (not run yet)
    * - R12
      - 20 elements per tile need 160-bit rows, more than the buffers, beats and SRAMs
        provide.
      - low
      - 20 is excluded, and the tile is fixed at 4x4 (C2).
-     - trial placement record in runs/
+     - trial synthesis record in runs/
    * - C1
      - Which operands a command used depended on the timing between the load and command
        ports. A first command naming bank 1 hung or took the next fill.
@@ -120,4 +120,4 @@ runs are named as in the testbench, and scripts by their check.
      - high
      - The product is made two's complement first and then shifted arithmetically, so the
        case gives −56 (code 0xA8).
-     - short_k, model tests
+     - first_update, model tests

@@ -9,9 +9,10 @@ which holds the command sequencer, eight 256x64 SRAMs, the operand network, the
 result gather and a node of the core's register ring. The outline is an L: a 3:2
 rectangle less its northeast quarter.
 
-![Placed tile](runs/mxu_tile_placed.png)
+![Placed top on the L outline](runs/bamberg_mxu_placed.png)
 
-The design is **not signed off**. It has been placed at both levels; clock trees,
+The design is **not signed off**. Both levels are placed on their designed
+floorplans at 1.25 ns, and the tile has been routed once; the top's clock tree and
 routing and the full `signoff` runs are the next work.
 
 ## Targets and results
@@ -25,7 +26,7 @@ recorded in `runs/`.
 | throughput | one 16x16xK product every K cycles, K = 16 to 256 | `cycles_per_k` 1.000 | workload run |
 | mutants | 26 of 30, 14 of 20 in control | passed at both levels | `runs/2026-12-21-mutants.rst` |
 | tile setup at SS, placed | WNS >= -62 ps at this stage | +131 ps | `runs/2026-12-21-tile-placement.rst` |
-| top setup at SS, placed | WNS >= -62 ps at this stage | TOP_WNS | `runs/2026-12-21-top-placement.rst` |
+| top setup at SS, placed | WNS >= -62 ps at this stage | +108.5 ps (+6.6 ps with the tile clock pins modelled early) | `runs/2026-12-21-top-placement.rst` |
 | SLVT share | at most 28% | 0% (tile) | `runs/2026-12-21-tile-placement.rst` |
 | tile utilization | 58% | 58.0% floorplan, 56.4% placed | `runs/2026-12-21-tile-placement.rst` |
 | tile size | about 22,000 cells | 24,880 cells at synthesis | `runs/2026-12-21-trial-synthesis.rst` |
