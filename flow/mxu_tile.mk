@@ -14,7 +14,7 @@ TILE_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     DONT_USE_CELLS="$(TILE_DONT_USE)"
 TILE_RESULTS = $(TILE_WORK)/results/asap7/mxu_tile/base
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views tile-check tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-pictures tile-check tile-clean
 
 tile-synth:
 	$(TILE_FLOW) synth
@@ -28,6 +28,9 @@ tile-place:
 tile-cts:
 	$(TILE_FLOW) cts
 
+tile-grt:
+	$(TILE_FLOW) grt
+
 tile-route:
 	$(TILE_FLOW) route
 
@@ -35,20 +38,36 @@ tile-final:
 	$(TILE_FLOW) finish
 
 # HAND-OFF VIEWS
-# The views come from the routed tile. TILE_VIEWS_STAGE=4_cts writes early ones from the clock tree's
-# database, so that the top can start before the tile is routed.
+# The views come from the routed tile. TILE_VIEWS_STAGE=4_cts or 5_1_grt writes early ones, so that the
+# top can start before the tile is routed. They are written and checked aside, then copied in
+# together, because the top may be reading the previous set.
 TILE_VIEWS_STAGE ?= 6_final
-TILE_VIEW_FILES = $(addprefix $(TILE_RESULTS)/, mxu_tile.lef mxu_tile_slow.lib mxu_tile_fast.lib \
-    insertion_delay.txt insertion_delay_slow.txt insertion_delay_fast.txt)
-TILE_VIEWS_RUN = TILE_VIEWS=1 VIEWS_STAGE=$(TILE_VIEWS_STAGE) $(TILE_FLOW) run \
-    RUN_SCRIPT=$(TILE_ROOT)/flow/mxu_tile/write_views.tcl
+TILE_VIEWS_DIR = $(TILE_WORK)/views
+TILE_VIEW_FILES = mxu_tile.lef mxu_tile_slow.lib mxu_tile_fast.lib insertion_delay.txt
+TILE_VIEWS_RUN = TILE_VIEWS=1 VIEWS_STAGE=$(TILE_VIEWS_STAGE) VIEWS_DIR=$(TILE_VIEWS_DIR) \
+    $(TILE_FLOW) run RUN_SCRIPT=$(TILE_ROOT)/flow/mxu_tile/write_views.tcl
+TILE_VIEWS_PREREQUISITE = $(if $(filter 6_final,$(TILE_VIEWS_STAGE)),tile-final, \
+    $(if $(filter 5_1_grt,$(TILE_VIEWS_STAGE)),tile-grt,tile-cts))
 
-tile-views: $(if $(filter 4_cts,$(TILE_VIEWS_STAGE)),tile-cts,tile-final)
-	rm -f $(TILE_VIEW_FILES) $(TILE_WORK)/views.ready
+tile-views: $(TILE_VIEWS_PREREQUISITE)
+	rm -rf $(TILE_VIEWS_DIR)
+	mkdir -p $(TILE_VIEWS_DIR)
 	VIEWS_CORNER=slow $(TILE_VIEWS_RUN) RUN_LOG_NAME_STEM=views_slow
 	VIEWS_CORNER=fast $(TILE_VIEWS_RUN) RUN_LOG_NAME_STEM=views_fast
-	python3 $(TILE_ROOT)/flow/mxu_tile/check_views.py $(TILE_RESULTS)
+	python3 $(TILE_ROOT)/flow/mxu_tile/clear_pin_obstructions.py $(TILE_VIEWS_DIR)/mxu_tile.lef
+	python3 $(TILE_ROOT)/flow/mxu_tile/check_views.py $(TILE_VIEWS_DIR)
+	cp $(addprefix $(TILE_VIEWS_DIR)/, $(TILE_VIEW_FILES)) $(TILE_RESULTS)/
 	touch $(TILE_WORK)/views.ready
+
+# PICTURES
+TILE_PICTURES = $(TILE_WORK)/pictures
+TILE_PICTURE = klayout -zz -r $(TILE_ROOT)/flow/mxu_tile/save_picture.py -rd platform=$(FLOW_HOME)/platforms/asap7
+
+tile-pictures: tile-final
+	mkdir -p $(TILE_PICTURES)
+	echo "read_db $(TILE_RESULTS)/3_place.odb; write_def $(TILE_PICTURES)/3_place.def" | openroad -no_init -no_splash -exit
+	$(TILE_PICTURE) -rd layout=$(TILE_PICTURES)/3_place.def -rd picture=$(TILE_PICTURES)/mxu_tile_placed.png
+	$(TILE_PICTURE) -rd layout=$(TILE_RESULTS)/6_final.gds -rd picture=$(TILE_PICTURES)/mxu_tile_routed.png
 
 tile-check: tile-place
 	python3 $(TILE_ROOT)/flow/scripts/check_floorplan.py \
@@ -57,4 +76,4 @@ tile-check: tile-place
 	    --placed $(TILE_RESULTS)/3_place.odb
 
 tile-clean:
-	rm -rf $(addprefix $(TILE_WORK)/, results logs reports objects)
+	rm -rf $(addprefix $(TILE_WORK)/, results logs reports objects views pictures views.ready)

@@ -32,7 +32,9 @@ export TILE_CLOCK_GATE_MIN_FLOPS = 4
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-export HOLD_SLACK_MARGIN = 10
+# Hold is repaired to 20 ps. With 10, the routed tile kept 3 ps at FF on the gated shadow registers'
+# scan inputs, less than the 4 to 6 ps that flat timing at the top takes from hold inside a block.
+export HOLD_SLACK_MARGIN = 20
 
 # FLOORPLAN
 # The floorplan script sizes the core again after the scan swap. This setting only gives the first outline.
@@ -59,4 +61,5 @@ export TILE_SCAN_CHAINS = 4
 # CLOCK TREE
 # The port budgets count from the tree's mean arrival, so the SDC is read again once the tree is built.
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/mxu_tile/pre_cts.tcl
 export POST_CTS_TCL = $(TILE_SCRIPTS)/post_cts.tcl
