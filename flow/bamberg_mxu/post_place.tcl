@@ -1,3 +1,4 @@
+source $::env(SHARED_SCRIPTS)/connect_supplies.tcl
 source $::env(TOP_SCRIPTS)/grid.tcl
 
 # SCAN ENABLE

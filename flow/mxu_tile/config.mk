@@ -56,6 +56,7 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/connect_supplies.tcl
 export TILE_SCAN_CHAINS = 4
 
 # CLOCK TREE

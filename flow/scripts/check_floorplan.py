@@ -50,11 +50,17 @@ def dump(path):
             net = iterm.getNet()
             if net is not None and iterm.getSigType() not in ("POWER", "GROUND"):
                 pins[iterm.getMTerm().getName()] = [net.getName(), iterm.isOutputSignal()]
+        unpowered = [iterm.getMTerm().getName() for iterm in inst.getITerms()
+                     if iterm.getSigType() in ("POWER", "GROUND") and iterm.getNet() is None]
         cells.append({
             "name": inst.getName(),
             "master": master.getName(),
             "area": master.getWidth() * master.getHeight() / dbu / dbu,
             "pins": pins,
+            "unpowered": unpowered,
+            "macro": master.isBlock(),
+            "placed": inst.isPlaced(),
+            "box": box(inst.getBBox()),
         })
 
     ports = []
@@ -171,6 +177,19 @@ def check_placed(facts, failures, report):
                 failures.append(f"pin {port['name']} is on {','.join(layers)}, not {PIN_LAYER}")
             if port["name"] == "clk" and abs((px0 + px1) / 2 - (x0 + x1) / 2) > CLOCK_PIN_OFFSET_UM:
                 failures.append(f"clk pin is {(px0 + px1) / 2 - (x0 + x1) / 2:.3f} um off the centre")
+
+    # Supplies and macros
+    unplaced = [cell["name"] for cell in facts["cells"] if not cell["placed"]]
+    if unplaced:
+        failures.append(f"{len(unplaced)} cells are not placed, e.g. {unplaced[0]}")
+    unpowered = [f"{cell['name']}/{pin}" for cell in facts["cells"] for pin in cell["unpowered"]]
+    if unpowered:
+        failures.append(f"{len(unpowered)} supply pins are unconnected, e.g. {unpowered[0]}")
+    for cell in facts["cells"]:
+        mx0, my0, mx1, my1 = cell["box"]
+        if cell["macro"] and not (x0 <= mx0 and y0 <= my0 and mx1 <= x1 and my1 <= y1):
+            failures.append(f"macro {cell['name']} lies outside the die")
+    report.append(f"supply pins unconnected: {len(unpowered)}, unplaced cells: {len(unplaced)}")
 
     above = [layer for layer in facts["supply_layers"] if LAYER_LEVEL.get(layer, 99) > LAYER_LEVEL[TOP_LAYER]]
     if above:
