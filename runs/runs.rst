@@ -74,3 +74,25 @@ does not give the figure.
      - -
      - 102,901 (with macros)
      - ``2026-12-21-top-placement.rst``
+   * - 2026-12-21
+     - ``mxu_tile``
+     - hold margin 10 ps
+     - GDS
+     - +62.9
+     - 0
+     - +3.3 (FF)
+     - 0
+     - 0
+     - 3,333
+     - ``2026-12-21-tile-route.rst``
+   * - 2026-12-21
+     - ``mxu_tile``
+     - hold margin 20 ps
+     - GDS
+     - +73.6
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 3,469
+     - ``2026-12-21-tile-route.rst``
