@@ -7,7 +7,7 @@ threads). Timing was read at SS with 5% OCV, scan flops,
 the shadow clock gates and an ideal clock.
 
 First run: SLVT over its cap
----------------------------
+----------------------------
 
 With ``ASAP7_USE_VT = LVT RVT SLVT`` the placed tile met timing with room to
 spare, but 28.3% of its cells were SLVT, over the 28% cap of the targets. The

@@ -96,3 +96,14 @@ does not give the figure.
      - 0
      - 3,469
      - ``2026-12-21-tile-route.rst``
+   * - 2026-12-21
+     - ``mxu_tile``
+     - full sign-off run
+     - sign-off (FAIL: electrical, record)
+     - +73.6
+     - 0
+     - +12.6 (FF)
+     - 0
+     - 0
+     - 3,444 (cells)
+     - ``2026-12-21-tile-signoff.rst``

@@ -12,28 +12,34 @@ rectangle less its northeast quarter.
 ![Placed top on the L outline](runs/bamberg_mxu_placed.png)
 
 The design is **not signed off**. Both levels are placed on their designed
-floorplans at 1.25 ns, and the tile has been routed once; the top's clock tree and
-routing and the full `signoff` runs are the next work.
+floorplans at 1.25 ns. The tile is routed to GDS and has had one full `signoff`
+run, which failed only on the slew of its unbuffered `scan_en`. The top's clock
+tree, routing and sign-off are the next work.
 
 ## Targets and results
 
-Figures come from commit `COMMIT` unless the row names another run; each run is
-recorded in `runs/`.
+The tile's routed figures come from its build at commit `cb926f9` and its sign-off
+run at `eb18ae1`, the top's placement figures from commit `6b40ddf`, and the bench
+and mutant figures from `eb18ae1`. Each run is recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | function | bit-exact against the model, both rounding modes, both operand and drain orders | 10 of 10 bench runs pass at both levels | `signoff --only bench` |
 | throughput | one 16x16xK product every K cycles, K = 16 to 256 | `cycles_per_k` 1.000 | workload run |
-| mutants | 26 of 30, 14 of 20 in control | passed at both levels | `runs/2026-12-21-mutants.rst` |
-| tile setup at SS, placed | WNS >= -62 ps at this stage | +131 ps | `runs/2026-12-21-tile-placement.rst` |
+| coverage (tile) | 90% of lines and branches | 100%, 100% | `runs/2026-12-21-tile-signoff.rst` |
+| mutants | 26 of 30, 14 of 20 in control | no survivor at either level | `runs/2026-12-21-mutants.rst` |
+| tile setup, routed | met at SS with 5% OCV | +73.6 ps at SS | `runs/2026-12-21-tile-signoff.rst` |
+| tile hold, routed | met at SS and FF | +34.9 ps at SS, +12.6 ps at FF | `runs/2026-12-21-tile-signoff.rst` |
+| tile static IR drop | 1% of the 3% budget | 0.24% | `runs/2026-12-21-tile-signoff.rst` |
+| tile DRC, LVS, routing | clean | clean | `runs/2026-12-21-tile-signoff.rst` |
+| tile slew | Liberty limits | **missed**: `scan_en` unbuffered, 82.6 ns on 2,840 SE pins | `signoff/pending` |
 | top setup at SS, placed | WNS >= -62 ps at this stage | +108.5 ps (+6.6 ps with the tile clock pins modelled early) | `runs/2026-12-21-top-placement.rst` |
-| SLVT share | at most 28% | 0% (tile) | `runs/2026-12-21-tile-placement.rst` |
-| tile utilization | 58% | 58.0% floorplan, 56.4% placed | `runs/2026-12-21-tile-placement.rst` |
-| tile size | about 22,000 cells | 24,880 cells at synthesis | `runs/2026-12-21-trial-synthesis.rst` |
-| top size | about 10,000 cells | 19,512 cells at synthesis | `runs/2026-12-21-trial-synthesis.rst` |
-| setup and hold, SS and FF, routed | met with 5% OCV | not run yet | |
-| static IR drop | 3% per rail (1% tile, 2% top) | not run yet | |
-| DRC, LVS, antennas | clean | not run yet | |
+| top routed timing, IR drop, DRC, LVS | met | not run yet | |
+| flat timing over 16 instances | met | not run yet | |
+| SLVT share | at most 28% | 0% in the tile | `runs/2026-12-21-tile-placement.rst` |
+| tile utilization | 58% | 58.0% at the floorplan, 62.5% routed | `runs/2026-12-21-tile-route.rst` |
+| tile size | about 22,000 cells | 24,880 at synthesis, 26,726 routed | `runs/2026-12-21-trial-synthesis.rst` |
+| top size | about 10,000 cells | 19,512 at synthesis | `runs/2026-12-21-trial-synthesis.rst` |
 
 ## Using the repository
 
@@ -42,9 +48,10 @@ The test command, which CI runs from `.ci/run`:
     make -j3 test
 
 It runs the model's tests, `signoff run --only lock,design,bench,mutants` at both
-levels, the tile's flow through placement with the floorplan and scan check
-(`flow/scripts/check_floorplan.py`), the top's synthesis, and `signoff run --early`
-at both levels. Other targets: `make cases` regenerates the testbench data in
+levels, the tile's flow through placement with the floorplan, supply and scan check
+(`flow/scripts/check_floorplan.py`), the four-state reset simulation, the scan
+shift simulation of the placed tile, the top's synthesis, and `signoff run --early`
+at both levels. It took 13 minutes on a clean clone. Other targets: `make cases` regenerates the testbench data in
 `tests/cases/` from the model, `make tile-place` and `make top-place` run the flows
 into `build/`.
 
@@ -68,8 +75,12 @@ counts), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys wi
 
 ## Open items
 
-- Clock trees, routing, GDS and the full `signoff` runs at both levels.
-- Flat timing across the 16 tile instances, the scan shift simulation, the
-  four-state reset simulation and the remaining target checks.
+- The tile's `scan_en` buffer tree and a new route of the tile.
+- The top's clock tree (aimed at the tile's mean insertion delay), routing, GDS
+  and its full `signoff` run.
+- Flat timing across the 16 tile instances, the scan shift simulation on the
+  routed netlists, and the remaining target checks (SLVT share, channel widths,
+  skew and insertion delay at the top).
+- RTL freeze, coverage in CI, and the hand-off views target (`make views`).
 - The locked planned sizes (44,000 cells for the tile and 20,000 for the top) are
   twice the requirements' estimates of 22,000 and 10,000; see `signoff/pending`.
