@@ -50,7 +50,10 @@ flow left it as synthesized. The top hit the same trap and buffers its own
 The miss is listed in ``signoff/pending``.
 
 The record check failed because ``runs/signoff.csv`` did not exist yet. A second
-run with ``--record`` wrote it.
+full run with ``--record`` (ten threads) wrote it, with the same figures and the
+same electrical failure. With the miss listed in ``signoff/pending``, a run of the
+electrical check now reports it as open, so the tile's verdict is SIGNOFF OPEN,
+not PASS.
 
 Not run
 -------
