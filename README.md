@@ -51,7 +51,7 @@ It runs the model's tests, `signoff run --only lock,design,bench,mutants` at bot
 levels, the tile's flow through placement with the floorplan, supply and scan check
 (`flow/scripts/check_floorplan.py`), the four-state reset simulation, the scan
 shift simulation of the placed tile, the top's synthesis, and `signoff run --early`
-at both levels. It took 13 minutes on a clean clone. Other targets: `make cases` regenerates the testbench data in
+at both levels. It took 10 to 13 minutes on a clean clone. Other targets: `make cases` regenerates the testbench data in
 `tests/cases/` from the model, `make tile-place` and `make top-place` run the flows
 into `build/`.
 
