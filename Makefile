@@ -8,7 +8,7 @@ include flow/bamberg_mxu.mk
 include scripts/checks.mk
 
 LEVELS = mxu_tile bamberg_mxu
-FUNCTION_CHECKS = lock,design,bench,mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants
 
 .PHONY: test model-test cases function early floorplan-check lint
 

@@ -22,7 +22,12 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 set_case_analysis 0 [get_ports scan_en]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The clock ports' driving cell is left out when the top's timing views are written, because
+# write_timing_model would count it into every arc of the views.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(TOP_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk ring_clk}]
+}
 set_load 10 [get_ports {ld_ready cmd_ready}]
 set_load 5 [get_ports {res_valid res_last res_data[*] ring_out_valid ring_out_data[*] scan_out[*]}]
 

@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
 TOP_RESULTS = $(TOP_WORK)/results/asap7/bamberg_mxu/base
 TOP_TILE_LEF ?= $(TOP_ROOT)/build/mxu_tile/results/asap7/mxu_tile/base/mxu_tile.lef
 
-.PHONY: top-synth top-floorplan top-place top-timing top-pictures top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-pictures top-clean
 
 # Synthesis stops at the netlist, because the database needs the tile's abstract.
 top-synth:
@@ -26,6 +26,18 @@ top-floorplan: $(TOP_TILE_LEF)
 
 top-place: $(TOP_TILE_LEF)
 	$(TOP_FLOW) place
+
+top-cts: $(TOP_TILE_LEF)
+	$(TOP_FLOW) cts
+
+top-grt: $(TOP_TILE_LEF)
+	$(TOP_FLOW) grt
+
+top-route: $(TOP_TILE_LEF)
+	$(TOP_FLOW) route
+
+top-final: $(TOP_TILE_LEF)
+	$(TOP_FLOW) finish
 
 # REPORTS
 # Timing is read with the slow corner alone, as sign-off reads it.

@@ -32,6 +32,7 @@ export TILE_LEF ?= $(TILE_RESULTS)/mxu_tile.lef
 export TILE_SLOW_LIB ?= $(TILE_RESULTS)/mxu_tile_slow.lib
 export TILE_FAST_LIB ?= $(TILE_RESULTS)/mxu_tile_fast.lib
 export TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
+export TILE_INSERTION_FILE ?= $(TILE_RESULTS)/insertion_delay.txt
 export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 export SYNTH_BLACKBOXES = mxu_tile

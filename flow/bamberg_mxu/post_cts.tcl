@@ -39,22 +39,24 @@ estimate_parasitics -placement
 
 # TILE CLOCK PINS
 # Each tile builds its own tree, so its clock pin must arrive at the top registers' mean latency less
-# the tile's insertion delay, which is read from the max_clock_tree_path arc of its Liberty view. A
-# tile pin that is late moves to the clock net nearest in time ahead of it; one that is early gets
+# the tile's mean insertion delay to its registers at the slow corner. That figure is the mean_reg
+# column of the slow row of insertion_delay.txt, which the tile's view step writes beside its Liberty
+# (the Liberty's max_clock_tree_path arc gives the range over the tile's registers, not their mean).
+# A tile pin that is late moves to the clock net nearest in time ahead of it; one that is early gets
 # buffers in front of it.
-proc liberty_insertion {file} {
+proc tile_insertion {file} {
+  if {![file readable $file]} {
+    utl::error FLW 336 "The tile's insertion delay file $file is missing."
+  }
   set channel [open $file]
   set text [read $channel]
   close $channel
-  if {![regexp {max_clock_tree_path.*?values\s*\(\s*"([^"]+)"} $text -> values]} {
-    return ""
+  foreach line [split $text "\n"] {
+    if {[lindex $line 0] eq "slow" && [llength $line] == 5 && [string is double [lindex $line 4]]} {
+      return [lindex $line 4]
+    }
   }
-  set total 0.0
-  set numbers [split [string map {" " ""} $values] ","]
-  foreach number $numbers {
-    set total [expr {$total + $number}]
-  }
-  return [expr {$total / [llength $numbers]}]
+  utl::error FLW 337 "No slow row with a mean_reg figure in $file."
 }
 
 # The arrival is read from the timer's paths, which are stale after an edit until timing is updated.
@@ -67,61 +69,57 @@ proc pin_arrival {pin} {
   return [sta::time_sta_ui [dict get $arrivals clk slow]]
 }
 
-set insertion [liberty_insertion $::env(TILE_SLOW_LIB)]
+set insertion [tile_insertion $::env(TILE_INSERTION_FILE)]
 set tolerance 10
-if {$insertion eq ""} {
-  utl::warn FLW 333 "The tile Liberty has no max_clock_tree_path arc, so tile clock pins are left as built."
-} else {
-  set target [expr {[mean_clock_arrival clk slow] - $insertion}]
-  utl::info FLW 334 [format "Tile clock pins aim at %.1f ps (insertion %.1f ps)." $target $insertion]
+set target [expr {[mean_clock_arrival clk slow] - $insertion}]
+utl::info FLW 334 [format "Tile clock pins aim at %.1f ps (insertion %.1f ps)." $target $insertion]
 
-  # clock nets of the built tree, with the arrival at their drivers
-  set tree_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
-      continue
-    }
-    set driver [$net getFirstOutput]
-    set arrival [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
-    if {$arrival ne ""} {
-      lappend tree_nets [list $net $arrival {*}[[$driver getInst] getLocation]]
-    }
+# clock nets of the built tree, with the arrival at their drivers
+set tree_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
   }
+  set driver [$net getFirstOutput]
+  set arrival [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {$arrival ne ""} {
+    lappend tree_nets [list $net $arrival {*}[[$driver getInst] getLocation]]
+  }
+}
 
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "mxu_tile"} {
-      continue
-    }
-    set pin_name "[$inst getName]/clk"
-    set error [expr {[pin_arrival $pin_name] - $target}]
-    set pin [$inst findITerm clk]
-    if {$error > $tolerance} {
-      set pin_box [$pin getBBox]
-      set best ""
-      foreach candidate $tree_nets {
-        lassign $candidate net arrival x y
-        set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-        if {$distance > [to_dbu $pitch]} {
-          continue
-        }
-        if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
-          set best $candidate
-        }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mxu_tile"} {
+    continue
+  }
+  set pin_name "[$inst getName]/clk"
+  set error [expr {[pin_arrival $pin_name] - $target}]
+  set pin [$inst findITerm clk]
+  if {$error > $tolerance} {
+    set pin_box [$pin getBBox]
+    set best ""
+    foreach candidate $tree_nets {
+      lassign $candidate net arrival x y
+      set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+      if {$distance > [to_dbu $pitch]} {
+        continue
       }
-      if {$best ne ""} {
-        $pin disconnect
-        $pin connect [lindex $best 0]
-        estimate_parasitics -placement
+      if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
+        set best $candidate
       }
     }
-    for {set added 0} {$added < 8 && [pin_arrival $pin_name] - $target < -$tolerance} {incr added} {
-      insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin_name] \
-        -buffer_name "[$inst getName]_clock_aim_$added" -net_name "[$inst getName]_clock_aim_$added"
+    if {$best ne ""} {
+      $pin disconnect
+      $pin connect [lindex $best 0]
       estimate_parasitics -placement
     }
-    utl::info FLW 335 [format "%s/clk arrives at %.1f ps, %.1f ps from its aim." [$inst getName] \
-      [pin_arrival $pin_name] [expr {[pin_arrival $pin_name] - $target}]]
   }
+  for {set added 0} {$added < 8 && [pin_arrival $pin_name] - $target < -$tolerance} {incr added} {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pin_name] \
+      -buffer_name "[$inst getName]_clock_aim_$added" -net_name "[$inst getName]_clock_aim_$added"
+    estimate_parasitics -placement
+  }
+  utl::info FLW 335 [format "%s/clk arrives at %.1f ps, %.1f ps from its aim." [$inst getName] \
+    [pin_arrival $pin_name] [expr {[pin_arrival $pin_name] - $target}]]
 }
 report_clock_skew -include_internal_latency
 

@@ -56,6 +56,8 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(TILE_SCRIPTS)/scan_stitch.tcl
+# The scan enable gets its buffer tree in repair_design (see the script).
+export PRE_RESIZE_TCL = $(TILE_SCRIPTS)/scan_en_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/connect_supplies.tcl
 export TILE_SCAN_CHAINS = 4
 
