@@ -43,3 +43,42 @@ scan-shift-tile: tile-place
 
 lint:
 	verilator --lint-only -Wall --top-module bamberg_mxu $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('designs/bamberg_mxu.json'))['files']))") tb/models/fakeram_256x64.sv $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# SIGN-OFF
+# Every level is rebuilt to GDS and judged by signoff in full, the tile first, because the top's
+# levels check reads the tile's run. The project's own checks follow on the routed netlists.
+SIGNOFF_JOBS ?= 8
+
+.PHONY: signoff signoff-mxu_tile signoff-bamberg_mxu own-checks views
+
+signoff: signoff-mxu_tile signoff-bamberg_mxu own-checks
+
+signoff-mxu_tile: tile-views
+	$(SIGNOFF) run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/mxu_tile
+
+signoff-bamberg_mxu: top-final signoff-mxu_tile
+	$(SIGNOFF) run signoff/bamberg_mxu.toml -j $(SIGNOFF_JOBS) --out build/signoff/bamberg_mxu
+
+own-checks: signoff-bamberg_mxu
+	$(MAKE) reset-xcheck tile-check top-check scan-shift-tile scan-shift-top flat-timing
+
+# HAND-OFF VIEWS
+# GDS, LEF, Liberty for each corner, the routed netlist, the SPEF of the final extraction and the
+# SDCs of both modes, for each level, with a list of checksums.
+VIEWS = build/views
+
+views: tile-views top-views
+	rm -rf $(VIEWS)
+	mkdir -p $(VIEWS)/mxu_tile $(VIEWS)/bamberg_mxu
+	cp $(TILE_RESULTS)/6_final.gds $(VIEWS)/mxu_tile/mxu_tile.gds
+	cp $(TILE_RESULTS)/6_final.v $(VIEWS)/mxu_tile/mxu_tile.v
+	cp $(TILE_RESULTS)/6_final.spef $(VIEWS)/mxu_tile/mxu_tile.spef
+	cp $(addprefix $(TILE_RESULTS)/, mxu_tile.lef mxu_tile_slow.lib mxu_tile_fast.lib) $(VIEWS)/mxu_tile/
+	cp constraints/mxu_tile.func.sdc constraints/mxu_tile.shift.sdc $(VIEWS)/mxu_tile/
+	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/bamberg_mxu/bamberg_mxu.gds
+	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/bamberg_mxu/bamberg_mxu.v
+	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/bamberg_mxu/bamberg_mxu.spef
+	cp $(addprefix $(TOP_VIEWS_DIR)/, bamberg_mxu.lef bamberg_mxu_slow.lib bamberg_mxu_fast.lib) $(VIEWS)/bamberg_mxu/
+	cp constraints/bamberg_mxu.func.sdc constraints/bamberg_mxu.shift.sdc $(VIEWS)/bamberg_mxu/
+	cd $(VIEWS) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
+	git rev-parse HEAD > $(VIEWS)/COMMIT

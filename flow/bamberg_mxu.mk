@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
 TOP_RESULTS = $(TOP_WORK)/results/asap7/bamberg_mxu/base
 TOP_TILE_LEF ?= $(TOP_ROOT)/build/mxu_tile/results/asap7/mxu_tile/base/mxu_tile.lef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-pictures top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-check top-timing top-pictures top-clean
 
 # Synthesis stops at the netlist, because the database needs the tile's abstract.
 top-synth:
@@ -38,6 +38,30 @@ top-route: $(TOP_TILE_LEF)
 
 top-final: $(TOP_TILE_LEF)
 	$(TOP_FLOW) finish
+
+# HAND-OFF VIEWS
+# The top's timing views are written one corner per session, from the routed database and its SPEF.
+TOP_VIEWS_DIR = $(TOP_WORK)/views
+TOP_VIEWS_RUN = TOP_VIEWS=1 VIEWS_DIR=$(TOP_VIEWS_DIR) \
+    $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/write_views.tcl
+
+top-views: top-final
+	rm -rf $(TOP_VIEWS_DIR)
+	mkdir -p $(TOP_VIEWS_DIR)
+	VIEWS_CORNER=slow $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_slow
+	VIEWS_CORNER=fast $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_fast
+	test -s $(TOP_VIEWS_DIR)/bamberg_mxu.lef
+	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_slow.lib
+	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_fast.lib
+
+# FLOORPLAN AND TARGET CHECK
+# The routed top is held to the outline, pin sides, macro orientation, channel widths, routing layers
+# and the Vt mix counted with all 16 tiles.
+TOP_CHECK = python3 $(TOP_ROOT)/flow/scripts/check_top.py --config $(TOP_ROOT)/flow/bamberg_mxu/config.mk \
+    --floorplan $(TOP_RESULTS)/2_floorplan.odb --tile $(TOP_ROOT)/build/mxu_tile/results/asap7/mxu_tile/base/6_final.odb
+
+top-check: top-final
+	$(TOP_CHECK) --placed $(TOP_RESULTS)/3_place.odb --final $(TOP_RESULTS)/6_final.odb
 
 # REPORTS
 # Timing is read with the slow corner alone, as sign-off reads it.

@@ -31,6 +31,11 @@ foreach inst [$block getInsts] {
   }
   lassign [dict get $tile_places $number] column row
   set x [expr {$column * $pitch + ($column >= 3 ? $east_shift : 0)}]
+  # place_macro snaps to the 48 nm M5 track grid. East tiles are rounded down, or the easternmost
+  # would end 24 nm beyond the die.
+  if {$column >= 3} {
+    set x [expr {floor($x / 0.048 + 1e-6) * 0.048}]
+  }
   set y [expr {$base_y + $row * $pitch}]
   set orientation [expr {$row % 2 == 0 ? "R0" : "MX"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation

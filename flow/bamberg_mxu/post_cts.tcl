@@ -124,5 +124,8 @@ foreach inst [$block getInsts] {
 report_clock_skew -include_internal_latency
 
 # REPAIR
+# The platform's list of barred cells takes the HB delay cells with every *xp* cell. Hold repair may
+# use them, because one delay cell stands in for a string of buffers.
+unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing_helper
 detailed_placement

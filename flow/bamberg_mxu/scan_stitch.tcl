@@ -9,14 +9,17 @@ proc distance {a b} {
   return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
 }
 
-# CLOCK DOMAINS
+# CLOCK DOMAINS AND GATES
 # Each scan flop is assigned to the clock whose port reaches its clock pin through buffers,
-# inverters and clock gates. The tree is not built yet, so the walk is short.
+# inverters and clock gates, and to the clock gate nearest to it (or none). The tree is not built
+# yet, so the walk is short.
 set domain {}
+set gate_group {}
 foreach clock {clk ring_clk} {
-  set nets [list [[$block findBTerm $clock] getNet]]
+  set nets [list [list [[$block findBTerm $clock] getNet] $clock]]
   while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
+    set nets [lassign $nets entry]
+    lassign $entry net group
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} {
         continue
@@ -25,12 +28,13 @@ foreach clock {clk ring_clk} {
       set master [[$inst getMaster] getName]
       if {[string match SDFH* $master]} {
         dict set domain [$inst getName] $clock
+        dict set gate_group [$inst getName] $group
       } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
-        lappend nets [[$inst findITerm GCLK] getNet]
+        lappend nets [list [[$inst findITerm GCLK] getNet] [$inst getName]]
       } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-            lappend nets [$output getNet]
+            lappend nets [list [$output getNet] $group]
           }
         }
       }
@@ -47,7 +51,7 @@ foreach inst [$block getInsts] {
   if {![dict exists $domain [$inst getName]]} {
     utl::error FLW 340 "Scan flop [$inst getName] is reached by neither clk nor ring_clk."
   }
-  set flop [list $inst {*}[centre [$inst getBBox]]]
+  set flop [list $inst {*}[centre [$inst getBBox]] [dict get $gate_group [$inst getName]]]
   if {[dict get $domain [$inst getName]] eq "clk"} {
     lappend core_flops $flop
   } else {
@@ -137,17 +141,25 @@ for {set round 0} {$round < 20} {incr round} {
 }
 
 # CHAIN ORDER
-# A segment runs from its start by nearest neighbour. A chain never ends on a synchronizer's first
+# A segment runs from its start by nearest neighbour, and finishes the flops behind one clock gate
+# before it moves on to the next gate's. Each gated branch has its own subtree, and in the first
+# clock tree the branches' arrivals differed by up to 90 ps, which left 4,676 scan inputs with hold
+# misses when the chain changed branch at every step. A chain never ends on a synchronizer's first
 # stage, because scan_out would then carry an unsynchronized value.
 proc nearest_path {flops start} {
   set path {}
   set here $start
+  set group ""
+  set group_penalty 1000000000
   while {[llength $flops] > 0} {
     set best 0
     set best_length -1
     set index 0
     foreach flop $flops {
       set length [distance $here [lrange $flop 1 2]]
+      if {$group ne "" && [lindex $flop 3] ne $group} {
+        incr length $group_penalty
+      }
       if {$best_length < 0 || $length < $best_length} {
         set best $index
         set best_length $length
@@ -158,6 +170,7 @@ proc nearest_path {flops start} {
     set flops [lreplace $flops $best $best]
     lappend path [lindex $flop 0]
     set here [lrange $flop 1 2]
+    set group [lindex $flop 3]
   }
   set last [expr {[llength $path] - 1}]
   while {$last > 0 && [string match */first_stage* [[lindex $path $last] getName]]} {
@@ -251,7 +264,16 @@ for {set chain 0} {$chain <= 16} {incr chain} {
   }
   [port_buffer [$block findBTerm "scan_out\[$chain\]"] $port_master] connect $previous
   puts $order "$chain [incr position] scan_out\[$chain\]"
-  utl::report "Chain $chain: [llength $path] top flops, ending on [[lindex $path end] getName]"
+  set changes 0
+  set group ""
+  foreach inst $path {
+    set next [dict get $gate_group [$inst getName]]
+    if {$group ne "" && $next ne $group} {
+      incr changes
+    }
+    set group $next
+  }
+  utl::report "Chain $chain: [llength $path] top flops, $changes clock gate changes, ending on [[lindex $path end] getName]"
 }
 close $order
 

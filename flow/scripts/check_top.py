@@ -276,7 +276,8 @@ def check_signal_wires(facts, stage, report):
         layers.update(key.removeprefix("via ").split("-"))
     wrong = sorted(layers - SIGNAL_LAYERS, key=lambda layer: LAYER_LEVEL.get(layer, 99))
     segments = {key: count for key, count in counts.items() if not key.startswith("via")}
-    used = ", ".join(f"{layer} {segments[layer]}" for layer in sorted(segments, key=LAYER_LEVEL.get))
+    order = sorted(segments, key=lambda layer: LAYER_LEVEL.get(layer, 99))
+    used = ", ".join(f"{layer} {segments[layer]}" for layer in order)
     report.judge(not wrong, stage, f"signal layers: segments {used}; M2 to {TOP_LAYER} allowed, M1 for pin "
                  "access" + (f", found {listing(wrong)}" if wrong else ""))
 
