@@ -73,12 +73,12 @@ views: tile-views top-views
 	cp $(TILE_RESULTS)/6_final.gds $(VIEWS)/mxu_tile/mxu_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(VIEWS)/mxu_tile/mxu_tile.v
 	cp $(TILE_RESULTS)/6_final.spef $(VIEWS)/mxu_tile/mxu_tile.spef
-	cp $(addprefix $(TILE_RESULTS)/, mxu_tile.lef mxu_tile_slow.lib mxu_tile_fast.lib) $(VIEWS)/mxu_tile/
+	cp $(addprefix $(TILE_RESULTS)/, mxu_tile.lef mxu_tile_slow.lib mxu_tile_fast.lib mxu_tile_typical.lib) $(VIEWS)/mxu_tile/
 	cp constraints/mxu_tile.func.sdc constraints/mxu_tile.shift.sdc $(VIEWS)/mxu_tile/
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/bamberg_mxu/bamberg_mxu.gds
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/bamberg_mxu/bamberg_mxu.v
 	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/bamberg_mxu/bamberg_mxu.spef
-	cp $(addprefix $(TOP_VIEWS_DIR)/, bamberg_mxu.lef bamberg_mxu_slow.lib bamberg_mxu_fast.lib) $(VIEWS)/bamberg_mxu/
+	cp $(addprefix $(TOP_VIEWS_DIR)/, bamberg_mxu.lef bamberg_mxu_slow.lib bamberg_mxu_fast.lib bamberg_mxu_typical.lib) $(VIEWS)/bamberg_mxu/
 	cp constraints/bamberg_mxu.func.sdc constraints/bamberg_mxu.shift.sdc $(VIEWS)/bamberg_mxu/
 	cd $(VIEWS) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	git rev-parse HEAD > $(VIEWS)/COMMIT

@@ -50,9 +50,11 @@ top-views: top-final
 	mkdir -p $(TOP_VIEWS_DIR)
 	VIEWS_CORNER=slow $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_slow
 	VIEWS_CORNER=fast $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_fast
+	VIEWS_CORNER=typical $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_typical
 	test -s $(TOP_VIEWS_DIR)/bamberg_mxu.lef
 	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_slow.lib
 	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_fast.lib
+	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_typical.lib
 
 # FLOORPLAN AND TARGET CHECK
 # The routed top is held to the outline, pin sides, macro orientation, channel widths, routing layers

@@ -43,7 +43,7 @@ tile-final:
 # together, because the top may be reading the previous set.
 TILE_VIEWS_STAGE ?= 6_final
 TILE_VIEWS_DIR = $(TILE_WORK)/views
-TILE_VIEW_FILES = mxu_tile.lef mxu_tile_slow.lib mxu_tile_fast.lib insertion_delay.txt
+TILE_VIEW_FILES = mxu_tile.lef mxu_tile_slow.lib mxu_tile_fast.lib mxu_tile_typical.lib insertion_delay.txt
 TILE_VIEWS_RUN = TILE_VIEWS=1 VIEWS_STAGE=$(TILE_VIEWS_STAGE) VIEWS_DIR=$(TILE_VIEWS_DIR) \
     $(TILE_FLOW) run RUN_SCRIPT=$(TILE_ROOT)/flow/mxu_tile/write_views.tcl
 TILE_VIEWS_PREREQUISITE = $(if $(filter 6_final,$(TILE_VIEWS_STAGE)),tile-final, \
@@ -54,6 +54,7 @@ tile-views: $(TILE_VIEWS_PREREQUISITE)
 	mkdir -p $(TILE_VIEWS_DIR)
 	VIEWS_CORNER=slow $(TILE_VIEWS_RUN) RUN_LOG_NAME_STEM=views_slow
 	VIEWS_CORNER=fast $(TILE_VIEWS_RUN) RUN_LOG_NAME_STEM=views_fast
+	VIEWS_CORNER=typical $(TILE_VIEWS_RUN) RUN_LOG_NAME_STEM=views_typical
 	python3 $(TILE_ROOT)/flow/mxu_tile/clear_pin_obstructions.py $(TILE_VIEWS_DIR)/mxu_tile.lef
 	python3 $(TILE_ROOT)/flow/mxu_tile/check_views.py $(TILE_VIEWS_DIR)
 	cp $(addprefix $(TILE_VIEWS_DIR)/, $(TILE_VIEW_FILES)) $(TILE_RESULTS)/

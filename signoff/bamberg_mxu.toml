@@ -19,5 +19,37 @@ sdc = ["constraints/bamberg_mxu.func.sdc"]
 name = "shift"
 sdc = ["constraints/bamberg_mxu.shift.sdc"]
 
+# HARDENED TILE
+# The timing views are written one corner per session from the routed tile, without the clock
+# port's driving cell.
 [[macro]]
 name = "mxu_tile"
+lef = "build/mxu_tile/results/asap7/mxu_tile/base/mxu_tile.lef"
+gds = "build/mxu_tile/results/asap7/mxu_tile/base/6_final.gds"
+lib = { slow = "build/mxu_tile/results/asap7/mxu_tile/base/mxu_tile_slow.lib", fast = "build/mxu_tile/results/asap7/mxu_tile/base/mxu_tile_fast.lib", typical = "build/mxu_tile/results/asap7/mxu_tile/base/mxu_tile_typical.lib" }
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched into 17 chains after global placement"
+
+# CLOCK-DOMAIN CROSSINGS
+# The ring clock is asynchronous to the core clock. Seeds cross by a request and acknowledge
+# handshake, each level through a two-flop synchronizer.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.seed_request", "u_ring.seed_ack"]
+reason = "request and acknowledge levels of the seed handshake, each held until the other side answers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.core_in_reset"]
+reason = "status level read by the ring's status register; it stays in reset until the first synchronized value"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.hold_seed", "u_ring.hold_tile"]
+to = ["u_ring.seed_data", "u_ring.seed_tile"]
+reason = "written only while no transfer is busy and held while the request is high; captured on the synchronized request's rising edge"

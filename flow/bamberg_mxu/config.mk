@@ -31,6 +31,7 @@ export TILE_RESULTS ?= $(PROJECT_ROOT)/build/mxu_tile/results/asap7/mxu_tile/bas
 export TILE_LEF ?= $(TILE_RESULTS)/mxu_tile.lef
 export TILE_SLOW_LIB ?= $(TILE_RESULTS)/mxu_tile_slow.lib
 export TILE_FAST_LIB ?= $(TILE_RESULTS)/mxu_tile_fast.lib
+export TILE_TYPICAL_LIB ?= $(TILE_RESULTS)/mxu_tile_typical.lib
 export TILE_GDS ?= $(TILE_RESULTS)/6_final.gds
 export TILE_INSERTION_FILE ?= $(TILE_RESULTS)/insertion_delay.txt
 export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
@@ -61,6 +62,8 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_SCRIPTS)/scan_stitch.tcl
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_SLOW_LIB)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_FAST_LIB)
+# The typical list serves only the top's timing view at TT.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(SRAM_LIB) $(TILE_TYPICAL_LIB)
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 

@@ -4,7 +4,7 @@ import re
 import sys
 from pathlib import Path
 
-CORNERS = ("slow", "fast")
+CORNERS = ("slow", "fast", "typical")
 PORT_PREFIXES = ("op_", "drain_", "seed_")
 UPPER_LAYERS = {"V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"}
 
@@ -157,10 +157,10 @@ def main():
         if not measured.is_file():
             fail(f"{measured} is missing")
         _, stage, mean = measured.read_text().split()
-        rows.append(f"{corner:6} {stage:8} {early:10.1f} {late:10.1f} {float(mean):10.1f}")
+        rows.append(f"{corner:7} {stage:8} {early:10.1f} {late:10.1f} {float(mean):10.1f}")
 
     with open(results / "insertion_delay.txt", "w") as output:
-        output.write(f"{'corner':6} {'stage':8} {'lib_min':>10} {'lib_max':>10} {'mean_reg':>10}\n")
+        output.write(f"{'corner':7} {'stage':8} {'lib_min':>10} {'lib_max':>10} {'mean_reg':>10}\n")
         output.write("\n".join(rows) + "\n")
     print((results / "insertion_delay.txt").read_text(), end="")
     print("check_views: PASS")

@@ -32,6 +32,9 @@ export TILE_CLOCK_GATE_MIN_FLOPS = 4
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+# The typical corner is used only for the tile's timing view at TT, which sign-off's power and
+# crossing runs at the top read.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
 # Hold is repaired to 20 ps. With 10, the routed tile kept 3 ps at FF on the gated shadow registers'
 # scan inputs, less than the 4 to 6 ps that flat timing at the top takes from hold inside a block.
 export HOLD_SLACK_MARGIN = 20
