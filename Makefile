@@ -6,6 +6,7 @@ export TMPDIR := /tmp
 include flow/mxu_tile.mk
 include flow/bamberg_mxu.mk
 include scripts/checks.mk
+include scripts/flat_timing.mk
 
 LEVELS = mxu_tile bamberg_mxu
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants

@@ -1,0 +1,23 @@
+FLAT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+
+.PHONY: flat-timing
+
+# FLAT TIMING
+# Both levels come from their sign-off runs, the routed netlist and the extracted SPEF of each corner.
+FLAT_TOP ?= $(FLAT_ROOT)/build/signoff/bamberg_mxu
+FLAT_TILE ?= $(FLAT_ROOT)/build/signoff/mxu_tile
+FLAT_OUT ?= $(FLAT_ROOT)/build/flat/report
+FLAT_OPTIONS ?=
+
+flat-timing:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(FLAT_ROOT)/scripts/flat_timing.py \
+	    --top-netlist $(FLAT_TOP)/layout/final.v \
+	    --top-spef-ss $(FLAT_TOP)/parasitics/SS.spef \
+	    --top-spef-ff $(FLAT_TOP)/parasitics/FF.spef \
+	    --tile-netlist $(FLAT_TILE)/layout/final.v \
+	    --tile-spef-ss $(FLAT_TILE)/parasitics/SS.spef \
+	    --tile-spef-ff $(FLAT_TILE)/parasitics/FF.spef \
+	    --sdc $(FLAT_ROOT)/constraints/bamberg_mxu.func.sdc \
+	    --out $(FLAT_OUT) $(FLAT_OPTIONS)
