@@ -99,6 +99,10 @@ export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/post_place.tcl
 # CLOCK TREE
 # The port budgets count from the tree's mean arrival, so the SDC is read again once the tree is built.
 export SKIP_CTS_REPAIR_TIMING = 1
+# Every macro sink gets a leaf buffer of its own. Clustered in fours over up to 153 um, a leaf net
+# drove five tile clock pins over 89 fF of wire, and global routing gave them 185 ps of wire delay
+# and 557 ps of slew, which left hold misses at the tiles' operand inputs.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 1
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 

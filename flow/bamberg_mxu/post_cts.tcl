@@ -71,6 +71,9 @@ proc pin_arrival {pin} {
 
 set insertion [tile_insertion $::env(TILE_INSERTION_FILE)]
 set tolerance 10
+# A late pin moves only to a net whose driver is within one channel or so of it, because a long wire
+# to the pin costs more than it saves once it is routed.
+set reach [to_dbu 15]
 set target [expr {[mean_clock_arrival clk slow] - $insertion}]
 utl::info FLW 334 [format "Tile clock pins aim at %.1f ps (insertion %.1f ps)." $target $insertion]
 
