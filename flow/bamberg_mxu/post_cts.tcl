@@ -103,7 +103,7 @@ foreach inst [$block getInsts] {
     foreach candidate $tree_nets {
       lassign $candidate net arrival x y
       set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-      if {$distance > [to_dbu $pitch]} {
+      if {$distance > $reach} {
         continue
       }
       if {$best eq "" || abs($arrival - $target) < abs([lindex $best 1] - $target)} {
