@@ -99,10 +99,11 @@ export POST_DETAIL_PLACE_TCL = $(TOP_SCRIPTS)/post_place.tcl
 # CLOCK TREE
 # The port budgets count from the tree's mean arrival, so the SDC is read again once the tree is built.
 export SKIP_CTS_REPAIR_TIMING = 1
-# Every macro sink gets a leaf buffer of its own. Clustered in fours over up to 153 um, a leaf net
-# drove five tile clock pins over 89 fF of wire, and global routing gave them 185 ps of wire delay
-# and 557 ps of slew, which left hold misses at the tiles' operand inputs.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 1
+# Macro sinks are clustered two at most within 20 um, so each tile clock pin gets a leaf buffer of
+# its own. Clustered in fours over up to 153 um, a leaf net drove five tile clock pins over 89 fF of
+# wire, and global routing gave them 185 ps of wire delay and 557 ps of slew, which left hold misses
+# at the tiles' operand inputs. A cluster size of 1 left the macro tree with no sinks at all.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 2 -macro_clustering_max_diameter 20
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
 
