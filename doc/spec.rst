@@ -582,6 +582,10 @@ crosses a clock domain.
 - The top segments and chain 16 are stitched after placement by our placement-aware
   script, which never ends a chain on a synchronizer's first stage. In the RTL the top
   ``scan_out`` bits are tied low.
+- Within a top segment the chain takes the flops behind one clock gate before it moves
+  to the next gate's. Each gated branch has a subtree of its own, and a chain that
+  changed branch at nearly every flop left 4,676 scan inputs with hold misses after the
+  first clock tree.
 - The four tile chains are stitched in the tile flow.
 
 The scan shift simulation runs every chain on the routed netlists in ``shift`` mode.
@@ -689,8 +693,10 @@ Clock tree
 The clock enters on the south edge at the spine. The top tree runs up the spine and along
 the two horizontal channels to each tile's clock pin, and the SRAM clock pins hang on the
 register tree. Each tile builds its own tree, so the top tree aims each tile clock pin at
-the top registers' latency less the tile's insertion delay, taken from the tile's Liberty
-view. Tile and top registers then share one arrival, and top-to-tile hold needs no bulk of
+the top registers' mean latency less the tile's mean insertion delay to its registers at
+SS, which the tile's view step measures beside its Liberty view. Each tile clock pin has
+a leaf buffer of its own, because a leaf net that reached several tiles 86.7 um apart
+had 557 ps of slew once it was routed. Tile and top registers then share one arrival, and top-to-tile hold needs no bulk of
 hold buffers in the 10 um channels. Balancing to the tile pins instead would clock tile
 registers about 85 ps late (the first estimate of the tile insertion delay) and leave
 about 50 ps of hold to repair at FF on the short nets. Flat timing judges the skew that

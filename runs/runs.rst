@@ -107,3 +107,14 @@ does not give the figure.
      - 0
      - 3,444 (cells)
      - ``2026-12-21-tile-signoff.rst``
+   * - 2026-12-21
+     - ``mxu_tile``
+     - scan enable tree
+     - sign-off (PASS)
+     - +78.5
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - 3,463
+     - ``2026-12-21-tile-scan-enable.rst``

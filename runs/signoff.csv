@@ -1,14 +1,14 @@
 name,figure,value
 mxu_tile,bench_cycles_per_k,1
-mxu_tile,cell_area_um2,3444.5
+mxu_tile,cell_area_um2,3462.68
 mxu_tile,core_area_um2,5553.23
 mxu_tile,die_area_um2,5879.82
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
-mxu_tile,hold_slack_ns,0.012624
+mxu_tile,hold_slack_ns,0.014758
 mxu_tile,period_ns,1.25
-mxu_tile,power_mw,7.45596
-mxu_tile,setup_slack_ns,0.073576
+mxu_tile,power_mw,7.45104
+mxu_tile,setup_slack_ns,0.078509
 mxu_tile,synth_cells,24880
 mxu_tile,timed_endpoints,11400
-mxu_tile,wire_length_um,107338
+mxu_tile,wire_length_um,107726
