@@ -37,7 +37,7 @@ early-mxu_tile: tile-place
 early-bamberg_mxu: top-synth
 	$(SIGNOFF) run signoff/bamberg_mxu.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/bamberg_mxu.early
 
-floorplan-check: tile-check
+floorplan-check: tile-check top-check-early
 
 # The scan shift runs on the tile that CI has just placed.
 scan-shift-tile: tile-place

@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
 TOP_RESULTS = $(TOP_WORK)/results/asap7/bamberg_mxu/base
 TOP_TILE_LEF ?= $(TOP_ROOT)/build/mxu_tile/results/asap7/mxu_tile/base/mxu_tile.lef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-check top-timing top-pictures top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-check top-floorplan-early top-check-early top-timing top-pictures top-clean
 
 # Synthesis stops at the netlist, because the database needs the tile's abstract.
 top-synth:
@@ -64,6 +64,23 @@ TOP_CHECK = python3 $(TOP_ROOT)/flow/scripts/check_top.py --config $(TOP_ROOT)/f
 
 top-check: top-final
 	$(TOP_CHECK) --placed $(TOP_RESULTS)/3_place.odb --final $(TOP_RESULTS)/6_final.odb
+
+# In CI the top's floorplan is built on the placed tile's views in a work folder of its own, from
+# the synthesized netlist, and checked on its own.
+TOP_EARLY_WORK = $(TOP_ROOT)/build/bamberg_mxu_early
+TOP_EARLY_RESULTS = $(TOP_EARLY_WORK)/results/asap7/bamberg_mxu/base
+TOP_EARLY_TILE = $(TOP_ROOT)/build/mxu_tile/views_early
+
+top-floorplan-early: top-synth tile-views-early
+	mkdir -p $(TOP_EARLY_RESULTS)
+	cp -p $(addprefix $(TOP_RESULTS)/, 1_1_yosys_canonicalize.rtlil 1_2_yosys.v 1_2_yosys.sdc clock_period.txt) $(TOP_EARLY_RESULTS)/
+	$(MAKE) -j1 -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_ROOT)/flow/bamberg_mxu/config.mk \
+	    WORK_HOME=$(TOP_EARLY_WORK) NUM_CORES=4 DONT_USE_CELLS="$(TOP_DONT_USE)" \
+	    TILE_RESULTS=$(TOP_EARLY_TILE) floorplan
+
+top-check-early: top-floorplan-early
+	python3 $(TOP_ROOT)/flow/scripts/check_top.py --config $(TOP_ROOT)/flow/bamberg_mxu/config.mk \
+	    --floorplan $(TOP_EARLY_RESULTS)/2_floorplan.odb
 
 # REPORTS
 # Timing is read with the slow corner alone, as sign-off reads it.

@@ -14,7 +14,7 @@ TILE_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     DONT_USE_CELLS="$(TILE_DONT_USE)"
 TILE_RESULTS = $(TILE_WORK)/results/asap7/mxu_tile/base
 
-.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-pictures tile-check tile-clean
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-views-early tile-pictures tile-check tile-clean
 
 tile-synth:
 	$(TILE_FLOW) synth
@@ -59,6 +59,23 @@ tile-views: $(TILE_VIEWS_PREREQUISITE)
 	python3 $(TILE_ROOT)/flow/mxu_tile/check_views.py $(TILE_VIEWS_DIR)
 	cp $(addprefix $(TILE_VIEWS_DIR)/, $(TILE_VIEW_FILES)) $(TILE_RESULTS)/
 	touch $(TILE_WORK)/views.ready
+
+# PLACED VIEWS
+# Views of the placed tile, with an ideal clock, let CI build the top's floorplan without routing the
+# tile. They stay in a folder of their own and never replace the routed tile's views.
+TILE_EARLY_VIEWS = $(TILE_WORK)/views_early
+TILE_EARLY_RUN = TILE_VIEWS=1 VIEWS_STAGE=3_place VIEWS_DIR=$(TILE_EARLY_VIEWS) \
+    $(TILE_FLOW) run RUN_SCRIPT=$(TILE_ROOT)/flow/mxu_tile/write_views.tcl
+
+tile-views-early: tile-place
+	rm -rf $(TILE_EARLY_VIEWS)
+	mkdir -p $(TILE_EARLY_VIEWS)
+	VIEWS_CORNER=slow $(TILE_EARLY_RUN) RUN_LOG_NAME_STEM=views_early_slow
+	VIEWS_CORNER=fast $(TILE_EARLY_RUN) RUN_LOG_NAME_STEM=views_early_fast
+	VIEWS_CORNER=typical $(TILE_EARLY_RUN) RUN_LOG_NAME_STEM=views_early_typical
+	python3 $(TILE_ROOT)/flow/mxu_tile/clear_pin_obstructions.py $(TILE_EARLY_VIEWS)/mxu_tile.lef
+	test -s $(TILE_EARLY_VIEWS)/mxu_tile_slow.lib
+	test -s $(TILE_EARLY_VIEWS)/mxu_tile_fast.lib
 
 # PICTURES
 TILE_PICTURES = $(TILE_WORK)/pictures
