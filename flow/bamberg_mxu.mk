@@ -33,8 +33,10 @@ top-cts: $(TOP_TILE_LEF)
 top-grt: $(TOP_TILE_LEF)
 	$(TOP_FLOW) grt
 
+# Detailed routing runs on eight threads, the other stages on four. Both counts are fixed, because
+# the router's result depends on them.
 top-route: $(TOP_TILE_LEF)
-	$(TOP_FLOW) route
+	$(TOP_FLOW) NUM_CORES=8 route
 
 top-final: $(TOP_TILE_LEF)
 	$(TOP_FLOW) finish
@@ -99,6 +101,8 @@ top-pictures:
 	    PICTURE_VIEW=units $(TOP_PICTURE)
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$(TOP_PICTURES)/placed_density.png \
 	    PICTURE_VIEW=density $(TOP_PICTURE)
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(TOP_PICTURES)/routed.png \
+	    PICTURE_VIEW=routed $(TOP_PICTURE)
 
 $(TOP_TILE_LEF):
 	@echo "The top needs the tile's abstract $@; build the tile first." >&2

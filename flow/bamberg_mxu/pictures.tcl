@@ -16,7 +16,10 @@ gui::show {
   gui::set_display_controls "Misc/Instances/Names" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Misc/Detailed view" visible true
-  if {$::env(PICTURE_VIEW) eq "density"} {
+  if {$::env(PICTURE_VIEW) eq "routed"} {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Misc/Instances/Names" visible false
+  } elseif {$::env(PICTURE_VIEW) eq "density"} {
     gui::set_display_controls "Heat Maps/Placement Density" visible true
   } elseif {$::env(PICTURE_VIEW) eq "units"} {
     set group 0
