@@ -15,7 +15,7 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
 TOP_RESULTS = $(TOP_WORK)/results/asap7/bamberg_mxu/base
 TOP_TILE_LEF ?= $(TOP_ROOT)/build/mxu_tile/results/asap7/mxu_tile/base/mxu_tile.lef
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-views top-check top-floorplan-early top-check-early top-timing top-pictures top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-check top-floorplan-early top-check-early top-timing top-pictures top-clean
 
 # Synthesis stops at the netlist, because the database needs the tile's abstract.
 top-synth:
@@ -38,7 +38,20 @@ top-grt: $(TOP_TILE_LEF)
 top-route: $(TOP_TILE_LEF)
 	$(TOP_FLOW) NUM_CORES=8 route
 
-top-final: $(TOP_TILE_LEF)
+# ROUTED ECO
+# Slew and hold misses that the global route's repair left are mended on the routed database, and the
+# changed nets are routed again. The ECO always starts from the router's filled database and replaces
+# the routed database that the finishing stage reads.
+TOP_ECO_DONE = $(TOP_WORK)/eco.done
+
+top-eco: top-route
+	$(MAKE) -f $(TOP_ROOT)/Makefile $(TOP_ECO_DONE)
+
+$(TOP_ECO_DONE): $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ROOT)/flow/bamberg_mxu/eco.tcl
+	$(TOP_FLOW) NUM_CORES=8 run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	touch $@
+
+top-final: top-eco
 	$(TOP_FLOW) finish
 
 # HAND-OFF VIEWS

@@ -1,0 +1,84 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+source $::env(TOP_SCRIPTS)/layer_rc.tcl
+set block [ord::get_db_block]
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The routed wires are extracted once and read for both corners. New nets get estimates from their
+# global routes.
+proc extracted_parasitics {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach scene [get_scenes *] {
+    read_spef -corner $scene $spef
+  }
+}
+extracted_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
+
+proc report_state {label} {
+  utl::report "$label: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+    hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
+    slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
+}
+report_state "Before the ECO"
+
+# NET SNAPSHOT
+# A net keeps its wires only if its pins are the same cells' pins at the same places afterwards.
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set members {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend members "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]"
+    }
+    foreach bterm [$net getBTerms] {
+      lappend members [$bterm getName]
+    }
+    dict set pins [$net getName] [lsort $members]
+  }
+  return $pins
+}
+set before [net_pins]
+
+# REPAIR
+# Hold buffers added at global routing drove long network nets, which left slew misses, and a few
+# hold misses remained. Slew is repaired first, then hold.
+remove_fillers
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */HB*xp67*]
+global_route -start_incremental
+repair_design_helper
+repair_timing_helper -hold
+detailed_placement
+global_route -end_incremental
+
+# WIRES OF CHANGED NETS
+set after [net_pins]
+set rerouted 0
+dict for {name members} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $members} {
+    continue
+  }
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  incr rerouted
+}
+utl::report "Nets to route again: $rerouted"
+
+# ROUTING
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extracted_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_state "After the ECO"
+
+write_db $::env(RESULTS_DIR)/5_route.odb
