@@ -132,5 +132,5 @@ report that uses them.
 - The IR-drop budget of 3% per rail is shared out as 1% in the tile and 2% in the top,
   because the two drops add. The 3% is taken from ideal supplies on the block's M9 grid,
   so drop in the chip grid above it comes on top.
-- Sizes and the outline are first estimates until the RTL freeze, which is not declared
-  yet.
+- The RTL is frozen at commit ``605299c``. Sizes given as estimates are replaced by the
+  measured figures in ``runs/``.

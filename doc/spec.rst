@@ -832,5 +832,9 @@ instances with the per-instance slack of the operand and drain paths, and the fl
 check (utilization, SLVT share, keep-outs, pin sides, macro orientation, chains, routing
 layers).
 
-The RTL freeze is not declared yet. All sizes above are first estimates, and the run
-records in ``runs/`` replace them with measurements as they come in.
+The RTL is frozen at commit ``605299c``. The first full pass of both levels to GDS
+(clock trees, routing and sign-off) called for no RTL change, only flow changes. From the
+freeze on, an RTL change needs a reason from a report, a review or a failing test, and
+that reason is recorded in ``runs/``. Coverage of lines and branches runs in CI from the
+freeze on. Sizes above are first estimates, and the run records in ``runs/`` replace
+them with measurements.
