@@ -118,3 +118,25 @@ does not give the figure.
      - 0
      - 3,463
      - ``2026-12-21-tile-scan-enable.rst``
+   * - 2026-12-21
+     - ``bamberg_mxu``
+     - clock tree, leaf buffer per tile pin
+     - global route
+     - +20.7
+     - 0
+     - -17.3 (FF)
+     - 0
+     - -
+     - -
+     - ``2026-12-21-top-clock-tree.rst``, ``2026-12-21-top-route.rst``
+   * - 2026-12-21
+     - both, flat
+     - flat timing, top at global route
+     - global route
+     - -28.5
+     - -
+     - -28.8 (FF)
+     - -
+     - -
+     - -
+     - ``2026-12-21-flat-timing-grt.rst``
