@@ -93,9 +93,11 @@ runs are named as in the testbench, and scripts by their check.
      - A top tree balanced to the tile clock pins clocked tile registers about 85 ps late,
        leaving about 50 ps of hold to repair at FF in the narrow channels.
      - medium
-     - The top tree aims each tile clock pin at the top latency less the tile insertion
-       delay from its Liberty view.
-     - flat timing after the top's clock tree (not run yet)
+     - The top tree aims each tile clock pin at the top registers' mean latency less the
+       tile's mean insertion delay, with a leaf buffer for each tile pin.
+     - flat timing at the top's global route (runs/2026-12-21-flat-timing-grt.rst): tile
+       pins within 7.6 ps of their aim, tile boundary hold +28.1 ps at FF or more; flat
+       timing on the routed top is not run yet
    * - R12
      - 20 elements per tile need 160-bit rows, more than the buffers, beats and SRAMs
        provide.
