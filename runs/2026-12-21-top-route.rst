@@ -63,10 +63,30 @@ The violations left after iteration 5 lie at the die edge, in the pins' access:
       5 violation type: Lef58CutSpacingTable
       2 violation type: Lef58SpacingEndOfLine
 
-Most sit on M5 between y = 0.227 and 0.299 um below the load and command pins of the
-south edge, where several pins stand on the same x as the M5 power straps (pitch 5.4 um,
-offset 0.3 um), whose ends reach the core's edge. The others sit on M3 and M4 at
-x = 0.25 to 0.35 um beside the ring pins of the west edge, where the first M5 strap at
-x = 0.3 um brings its via stack down to every row rail. The fix for the next run is to keep
-edge pins off the straps' columns and to start the straps one pitch in from the west
-edge.
+The router then alternated fast guide iterations with stubborn-tile iterations of about
+20 minutes each, and was at 11 violations when this pass ended, still running. Its
+report after iteration 15 puts them in two places:
+
+::
+
+     10 violation type: Metal Spacing
+      1 violation type: Lef58EolKeepOut
+      1 violation type: Lef58SpacingEndOfLine
+    bbox = (176.3000, 0.2270) - (176.3040, 0.2880) on Layer M5
+    bbox = (183.8400, 0.2270) - (183.8640, 0.2480) on Layer M5
+    bbox = (181.0560, 42.2880) - (181.0800, 42.3360) on Layer M4
+    bbox = (181.0560, 84.2880) - (181.0800, 84.3360) on Layer M4
+
+- On M5 between y = 0.227 and 0.288 um, below the load pins of the south edge. Those
+  pins stand under the SRAM columns, and the SRAMs' macro grid runs M5 straps at a
+  2.16 um pitch down to the SRAMs' lower edge at y = 0.288 um. A dump of the floorplan
+  found 66 of the M5 pins within 0.2 um of a strap's column. After iteration 5 a few
+  violations also sat beside the west edge's ring pins, next to the core grid's first M5
+  strap pair, but the router cleared those.
+- On M4 at y = 42.29 and 84.29 um, where the SRAMs of one column abut. Those were not
+  traced to a shape in this pass.
+
+For the next run, the south edge's M5 pins must keep off the SRAM grid's strap columns
+(or the SRAM columns must start higher), and the joint between stacked SRAMs needs a look.
+A first change that kept pins off the core grid's straps was tried at the floorplan and
+withdrawn, because it missed the SRAM grid's straps.

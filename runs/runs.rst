@@ -140,3 +140,14 @@ does not give the figure.
      - -
      - -
      - ``2026-12-21-flat-timing-grt.rst``
+   * - 2026-12-21
+     - ``bamberg_mxu``
+     - detailed route
+     - detailed route, iteration 17 (unfinished)
+     - -
+     - -
+     - -
+     - -
+     - 11
+     - -
+     - ``2026-12-21-top-route.rst``
