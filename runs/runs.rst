@@ -143,7 +143,7 @@ does not give the figure.
    * - 2026-12-21
      - ``bamberg_mxu``
      - detailed route
-     - detailed route, iteration 17 (unfinished)
+     - detailed route, iteration 19 (unfinished)
      - -
      - -
      - -
