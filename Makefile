@@ -61,7 +61,8 @@ signoff-bamberg_mxu: top-final signoff-mxu_tile
 	$(SIGNOFF) run signoff/bamberg_mxu.toml -j $(SIGNOFF_JOBS) --out build/signoff/bamberg_mxu
 
 own-checks: signoff-bamberg_mxu
-	$(MAKE) reset-xcheck tile-check top-check scan-shift-tile scan-shift-top flat-timing
+	$(MAKE) reset-xcheck tile-check top-check scan-shift-tile scan-shift-top
+	$(MAKE) flat-timing FLAT_OPTIONS=--require-met
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, the routed netlist, the SPEF of the final extraction and the
