@@ -63,9 +63,10 @@ The violations left after iteration 5 lie at the die edge, in the pins' access:
       5 violation type: Lef58CutSpacingTable
       2 violation type: Lef58SpacingEndOfLine
 
-The router then alternated fast guide iterations with stubborn-tile iterations of about
-20 minutes each, and was at 11 violations when this pass ended, still running. Its
-report after iteration 15 puts them in two places:
+The router then alternated fast guide iterations with stubborn-tile iterations, which
+took about 20 minutes each up to iteration 15 and about a minute each later. It was at
+11 violations after iteration 15 and at 5 in iteration 46 of 64 when this pass ended,
+still running. Its report after iteration 15 puts them in two places:
 
 ::
 

@@ -143,11 +143,11 @@ does not give the figure.
    * - 2026-12-21
      - ``bamberg_mxu``
      - detailed route
-     - detailed route, iteration 19 (unfinished)
+     - detailed route, iteration 46 of 64 (unfinished)
      - -
      - -
      - -
      - -
-     - 11
+     - 5
      - -
      - ``2026-12-21-top-route.rst``

@@ -38,7 +38,7 @@ databases of those builds at commit `b884478`. Each run is recorded in `runs/`.
 | tile utilization | 58% | 58.0% at the floorplan, 62.4% routed | `runs/2026-12-21-tile-route.rst`, top check |
 | top setup at SS, global route | met | +20.7 ps | `runs/2026-12-21-top-route.rst` |
 | top hold, global route | met | 10 misses, worst -17.3 ps (routed ECO to mend) | same |
-| top detailed route | clean | 11 violations left at the south-edge pins and SRAM joints, route unfinished | same |
+| top detailed route | clean | 5 violations left (iteration 46 of 64) at the south-edge pins and SRAM joints, route unfinished | same |
 | top GDS, sign-off, IR drop, DRC, LVS | met | not run yet | |
 | flat timing, 16 instances | operand and drain paths met | all met at SS and FF (top at global route, estimated) | `runs/2026-12-21-flat-timing-grt.rst` |
 | flat timing, whole design | met | -28.5 ps setup, -28.8 ps hold at FF on two scan paths (estimate) | same |
@@ -97,8 +97,8 @@ pytest.
 
 ## Open items
 
-- The top's detailed route: 11 violations were left when this pass ended, still
-  routing. Most sit below the south edge's load pins, which stand under the SRAM columns
+- The top's detailed route: 5 violations were left in iteration 46 of 64 when this
+  pass ended, still routing. Most sit below the south edge's load pins, which stand under the SRAM columns
   where the SRAMs' macro grid brings M5 straps down to y = 0.288 um. The rest sit where
   stacked SRAMs abut. The next run keeps the M5 pins off those straps' columns and looks
   at the SRAM joint.
