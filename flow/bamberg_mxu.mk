@@ -33,10 +33,11 @@ top-cts: $(TOP_TILE_LEF)
 top-grt: $(TOP_TILE_LEF)
 	$(TOP_FLOW) grt
 
-# Detailed routing runs on eight threads, the other stages on four. Both counts are fixed, because
-# the router's result depends on them.
+# Detailed routing runs on twelve threads, the other stages on four. Both counts are fixed, because
+# the router's result depends on them. The router runs alone at its stage, and at eight threads its
+# first two iterations took 85 minutes.
 top-route: $(TOP_TILE_LEF)
-	$(TOP_FLOW) NUM_CORES=8 route
+	$(TOP_FLOW) NUM_CORES=12 route
 
 # ROUTED ECO
 # Slew and hold misses that the global route's repair left are mended on the routed database, and the
@@ -48,7 +49,7 @@ top-eco: top-route
 	$(MAKE) -f $(TOP_ROOT)/Makefile $(TOP_ECO_DONE)
 
 $(TOP_ECO_DONE): $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ROOT)/flow/bamberg_mxu/eco.tcl
-	$(TOP_FLOW) NUM_CORES=8 run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TOP_FLOW) NUM_CORES=12 run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 top-final: top-eco

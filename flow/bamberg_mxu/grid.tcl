@@ -47,7 +47,23 @@ set sram_master [[ord::get_db] findMaster fakeram_256x64]
 set sram_width [expr {[$sram_master getWidth] / double($dbu)}]
 set sram_height [expr {[$sram_master getHeight] / double($dbu)}]
 set sram_gap 1.0 ;# to the south-west tiles
+# Stacked SRAMs stand six M4 tracks apart. Abutted, the lowest pin of the upper SRAM sits 48 nm above
+# the lower SRAM's M4 obstruction, and the router could not leave that pin without a spacing error.
+set sram_stack_gap 0.288
 set sram_column_x [list \
   [expr {$spine_west + $sram_gap}] \
   [expr {$spine_west + $sram_gap + $sram_width + $::env(TOP_PIN_CHANNEL)}] \
   [expr {$spine_west + $sram_gap + 2 * $sram_width + $::env(TOP_PIN_CHANNEL)}]]
+
+# M5 STRAPS
+# Each grid's M5 straps come as a VSS and VDD pair: VSS centred on the offset, VDD one spacing east.
+# The core grid counts from the die's west edge, the SRAM grid from each SRAM's west edge. The power
+# grid and the pin placer both read these, so that no pin lands below a strap.
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set core_m5_pitch 5.4
+set core_m5_offset 0.3
+set sram_m5_pitch 2.16
+set sram_m5_offset 1.08
+# M1 and M2 rails lie on every row boundary, and the straps' via stacks put M3 and M4 pads on them.
+set row_height 0.27

@@ -66,7 +66,7 @@ foreach inst [$block getInsts] {
   # The pins are on the west edge, so columns 0 and 2 are mirrored to face east.
   set orientation [expr {$column == 1 ? "R0" : "MY"}]
   place_macro -macro_name [$inst getName] -location [list [lindex $sram_column_x $column] \
-    [expr {$base_y + $row * $sram_height}]] -orientation $orientation
+    [expr {$base_y + $row * ($sram_height + $sram_stack_gap)}]] -orientation $orientation
   incr srams_placed
 }
 
