@@ -13,29 +13,49 @@ TILE_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     NUM_CORES=8 \
     DONT_USE_CELLS="$(TILE_DONT_USE)"
 TILE_RESULTS = $(TILE_WORK)/results/asap7/mxu_tile/base
+# Stages are judged by the content of their inputs: a stage whose inputs changed loses its results and
+# those of later stages before the flow runs, and kept results are dated in stage order.
+TILE_STAMPS = python3 $(TILE_ROOT)/flow/scripts/stage_stamps.py --stages $(TILE_ROOT)/flow/mxu_tile/stages.txt \
+    --results $(TILE_RESULTS) --root $(TILE_ROOT)
 
+
+.PHONY: tile-views-write
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-views-early tile-pictures tile-check tile-clean
 
 tile-synth:
+	$(TILE_STAMPS) sync
 	$(TILE_FLOW) synth
+	$(TILE_STAMPS) record
 
 tile-floorplan:
+	$(TILE_STAMPS) sync
 	$(TILE_FLOW) floorplan
+	$(TILE_STAMPS) record
 
 tile-place:
+	$(TILE_STAMPS) sync
 	$(TILE_FLOW) place
+	$(TILE_STAMPS) record
 
 tile-cts:
+	$(TILE_STAMPS) sync
 	$(TILE_FLOW) cts
+	$(TILE_STAMPS) record
 
 tile-grt:
+	$(TILE_STAMPS) sync
 	$(TILE_FLOW) grt
+	$(TILE_STAMPS) record
 
 tile-route:
+	$(TILE_STAMPS) sync
 	$(TILE_FLOW) route
+	$(TILE_STAMPS) record
 
 tile-final:
+	$(TILE_STAMPS) sync
 	$(TILE_FLOW) finish
+	$(TILE_STAMPS) record
 
 # HAND-OFF VIEWS
 # The views come from the routed tile. TILE_VIEWS_STAGE=4_cts or 5_1_grt writes early ones, so that the
@@ -49,7 +69,17 @@ TILE_VIEWS_RUN = TILE_VIEWS=1 VIEWS_STAGE=$(TILE_VIEWS_STAGE) VIEWS_DIR=$(TILE_V
 TILE_VIEWS_PREREQUISITE = $(if $(filter 6_final,$(TILE_VIEWS_STAGE)),tile-final, \
     $(if $(filter 5_1_grt,$(TILE_VIEWS_STAGE)),tile-grt,tile-cts))
 
+# Views of the routed tile whose inputs are unchanged are kept, so that the top's stages keep theirs.
+# Early views are never recorded as current.
 tile-views: $(TILE_VIEWS_PREREQUISITE)
+	$(TILE_STAMPS) sync
+	if [ $(TILE_VIEWS_STAGE) = 6_final ] && $(TILE_STAMPS) current views; then \
+	    echo "The tile's views are current."; \
+	else \
+	    $(MAKE) -f $(TILE_ROOT)/Makefile tile-views-write; \
+	fi
+
+tile-views-write:
 	rm -rf $(TILE_VIEWS_DIR)
 	mkdir -p $(TILE_VIEWS_DIR)
 	VIEWS_CORNER=slow $(TILE_VIEWS_RUN) RUN_LOG_NAME_STEM=views_slow
@@ -58,6 +88,7 @@ tile-views: $(TILE_VIEWS_PREREQUISITE)
 	python3 $(TILE_ROOT)/flow/mxu_tile/clear_pin_obstructions.py $(TILE_VIEWS_DIR)/mxu_tile.lef
 	python3 $(TILE_ROOT)/flow/mxu_tile/check_views.py $(TILE_VIEWS_DIR)
 	cp $(addprefix $(TILE_VIEWS_DIR)/, $(TILE_VIEW_FILES)) $(TILE_RESULTS)/
+	if [ $(TILE_VIEWS_STAGE) = 6_final ]; then $(TILE_STAMPS) record; else $(TILE_STAMPS) forget views; fi
 	touch $(TILE_WORK)/views.ready
 
 # PLACED VIEWS
