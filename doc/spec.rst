@@ -643,7 +643,9 @@ Spine
 -----
 
 The eight SRAMs (16.7 x 42 um each) stand in the spine in three columns of three places
-from the south edge up, 126 um of its 154 um height. One place stays empty. The
+from the south edge up, 127 um of its 154 um height. One place stays empty. Stacked SRAMs
+stand 0.288 um (six M4 tracks) apart, because an upper SRAM's lowest pin lies 48 nm above
+its lower edge, too close to the obstruction of an SRAM abutted below. The
 westmost column is mirrored so that its pins face the middle column across a shared pin
 channel of about 12 um, and the east column faces a pin channel of about 15 um on the
 spine's east side. The three columns take 50 um of the 77 um spine width.
@@ -685,7 +687,10 @@ Pins
    * - notch, both inner edges
      - ``res_*``, with ``res_data`` bits in order along the two edges
 
-North and east edges carry no pins.
+North and east edges carry no pins. Along the south and west edges a pin stands on a
+track that keeps 0.1 um from the grid's M5 strap pairs (those of the core grid and, below
+the SRAM columns, those of the SRAMs' grid) and 0.06 um from the row rails, whose via
+stacks lie on the first strap beside the west edge.
 
 Clock tree
 ----------

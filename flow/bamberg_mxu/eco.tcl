@@ -49,12 +49,37 @@ set before [net_pins]
 # Hold buffers added at global routing drove long network nets, which left slew misses, and a few
 # hold misses remained. Slew is repaired first, then hold.
 remove_fillers
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67*]
 global_route -start_incremental
 repair_design_helper
 repair_timing_helper -hold
+
+# Only new and resized cells are legalized: the rest stay LOCKED, so their routed nets keep their pins.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+      [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set free 0
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    incr free
+  }
+}
+utl::report "Cells added or resized, free to move: $free; cells locked: [llength $locked]"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 global_route -end_incremental
 
 # WIRES OF CHANGED NETS
