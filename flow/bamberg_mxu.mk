@@ -14,46 +14,65 @@ TOP_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     DONT_USE_CELLS="$(TOP_DONT_USE)"
 TOP_RESULTS = $(TOP_WORK)/results/asap7/bamberg_mxu/base
 TOP_TILE_LEF ?= $(TOP_ROOT)/build/mxu_tile/results/asap7/mxu_tile/base/mxu_tile.lef
+# Stages are judged by the content of their inputs, the tile's views among them (see the tile's flow).
+TOP_STAMPS = python3 $(TOP_ROOT)/flow/scripts/stage_stamps.py --stages $(TOP_ROOT)/flow/bamberg_mxu/stages.txt \
+    --results $(TOP_RESULTS) --root $(TOP_ROOT) --var TILE_RESULTS=$(dir $(TOP_TILE_LEF))
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-check top-floorplan-early top-check-early top-timing top-pictures top-clean
 
 # Synthesis stops at the netlist, because the database needs the tile's abstract.
 top-synth:
+	$(TOP_STAMPS) sync
 	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
+	$(TOP_STAMPS) record
 
 top-floorplan: $(TOP_TILE_LEF)
+	$(TOP_STAMPS) sync
 	$(TOP_FLOW) floorplan
+	$(TOP_STAMPS) record
 
 top-place: $(TOP_TILE_LEF)
+	$(TOP_STAMPS) sync
 	$(TOP_FLOW) place
+	$(TOP_STAMPS) record
 
 top-cts: $(TOP_TILE_LEF)
+	$(TOP_STAMPS) sync
 	$(TOP_FLOW) cts
+	$(TOP_STAMPS) record
 
 top-grt: $(TOP_TILE_LEF)
+	$(TOP_STAMPS) sync
 	$(TOP_FLOW) grt
+	$(TOP_STAMPS) record
 
 # Detailed routing runs on twelve threads, the other stages on four. Both counts are fixed, because
 # the router's result depends on them. The router runs alone at its stage, and at eight threads its
 # first two iterations took 85 minutes.
 top-route: $(TOP_TILE_LEF)
-	$(TOP_FLOW) NUM_CORES=12 route
+	$(TOP_STAMPS) sync
+	$(TOP_FLOW) NUM_CORES=12 $(TOP_RESULTS)/5_3_fillcell.odb
+	$(TOP_STAMPS) record
 
 # ROUTED ECO
 # Slew and hold misses that the global route's repair left are mended on the routed database, and the
 # changed nets are routed again. The ECO always starts from the router's filled database and replaces
 # the routed database that the finishing stage reads.
-TOP_ECO_DONE = $(TOP_WORK)/eco.done
+TOP_ECO_DONE = $(TOP_RESULTS)/5_4_eco.done
 
 top-eco: top-route
-	$(MAKE) -f $(TOP_ROOT)/Makefile $(TOP_ECO_DONE)
-
-$(TOP_ECO_DONE): $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_ROOT)/flow/bamberg_mxu/eco.tcl
-	$(TOP_FLOW) NUM_CORES=12 run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
-	touch $@
+	$(TOP_STAMPS) sync
+	if ! $(TOP_STAMPS) current eco; then \
+	    rm -f $(TOP_ECO_DONE) && \
+	    $(TOP_FLOW) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc && \
+	    $(TOP_FLOW) NUM_CORES=12 run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	    touch $(TOP_ECO_DONE) && $(TOP_STAMPS) record; \
+	fi
 
 top-final: top-eco
+	$(TOP_STAMPS) sync
 	$(TOP_FLOW) finish
+	$(TOP_STAMPS) record
 
 # HAND-OFF VIEWS
 # The top's timing views are written one corner per session, from the routed database and its SPEF.
