@@ -8,8 +8,9 @@ together with the hash of the stage before it, and compares the hashes with thos
 results folder's stamps.json:
 
   sync    the first stage whose hash differs, or that has no record or no results, loses its results
-          and so does every later stage; the results of the stages before it are dated in stage order
-          just now, so that the flow's date rules keep them.
+          and so does every later stage; the results of the stages before it are dated just now, each stage
+          one step after the one before and all results of a stage alike, so that the flow's date
+          rules keep them.
   record  writes the hash of every stage whose results are all present.
   current STAGE   exits 0 if STAGE and every stage before it are complete and recorded as current.
   forget STAGE    drops the record of STAGE and every later stage, whose results came from elsewhere.
@@ -157,9 +158,11 @@ def main():
         finished = complete(args.results, done)
         if stale is None:
             if finished and recorded.get(name) == hashes[name]:
+                # One date for all of a stage's results, since the flow's rules within a stage do not
+                # follow the names' order (the netlist depends on clock_period.txt).
+                tick += 1
                 for path in written(args.results, clear):
-                    tick += 1
-                    os.utime(path, (now + tick * 1e-3, now + tick * 1e-3))
+                    os.utime(path, (now + tick * 1e-2, now + tick * 1e-2))
                 continue
             why = "not complete" if not finished else ("no record" if name not in recorded else "inputs changed")
             stale = index
