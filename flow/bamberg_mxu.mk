@@ -16,7 +16,8 @@ TOP_RESULTS = $(TOP_WORK)/results/asap7/bamberg_mxu/base
 TOP_TILE_LEF ?= $(TOP_ROOT)/build/mxu_tile/results/asap7/mxu_tile/base/mxu_tile.lef
 # Stages are judged by the content of their inputs, the tile's views among them (see the tile's flow).
 TOP_STAMPS = python3 $(TOP_ROOT)/flow/scripts/stage_stamps.py --stages $(TOP_ROOT)/flow/bamberg_mxu/stages.txt \
-    --results $(TOP_RESULTS) --root $(TOP_ROOT) --var TILE_RESULTS=$(dir $(TOP_TILE_LEF))
+    --results $(TOP_RESULTS) --root $(TOP_ROOT) --var TILE_RESULTS=$(dir $(TOP_TILE_LEF)) --var TOP_ECO=$(TOP_ECO) \
+    --var 'DONT_USE=$(TOP_DONT_USE)' --var ROUTE_CORES=$(TOP_ROUTE_CORES)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-check top-floorplan-early top-check-early top-timing top-pictures top-clean
 
@@ -49,15 +50,22 @@ top-grt: $(TOP_TILE_LEF)
 # Detailed routing runs on twelve threads, the other stages on four. Both counts are fixed, because
 # the router's result depends on them. The router runs alone at its stage, and at eight threads its
 # first two iterations took 85 minutes.
+TOP_ROUTE_CORES = 12
+
 top-route: $(TOP_TILE_LEF)
 	$(TOP_STAMPS) sync
-	$(TOP_FLOW) NUM_CORES=12 $(TOP_RESULTS)/5_3_fillcell.odb
+	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_3_fillcell.odb
 	$(TOP_STAMPS) record
 
 # ROUTED ECO
 # Slew and hold misses that the global route's repair left are mended on the routed database, and the
 # changed nets are routed again. The ECO always starts from the router's filled database and replaces
 # the routed database that the finishing stage reads.
+#
+# TOP_ECO is 0 until the ECO's detailed route keeps the wires of nets it did not change: with guides
+# written for every net by the incremental global route, the router routed the whole top again over
+# the old wires (509,420 violations at 40% of its first iteration), and the run was stopped.
+TOP_ECO ?= 0
 TOP_ECO_DONE = $(TOP_RESULTS)/5_4_eco.done
 
 top-eco: top-route
@@ -65,8 +73,10 @@ top-eco: top-route
 	if ! $(TOP_STAMPS) current eco; then \
 	    rm -f $(TOP_ECO_DONE) && \
 	    $(TOP_FLOW) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc && \
-	    $(TOP_FLOW) NUM_CORES=12 run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
-	    touch $(TOP_ECO_DONE) && $(TOP_STAMPS) record; \
+	    if [ "$(TOP_ECO)" = 1 ]; then \
+	        $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	    fi && \
+	    echo "TOP_ECO=$(TOP_ECO)" > $(TOP_ECO_DONE) && $(TOP_STAMPS) record; \
 	fi
 
 top-final: top-eco

@@ -6,17 +6,19 @@ FLOW_HOME ?= /opt/orfs/flow
 # because it has no scan twin.
 TILE_WORK ?= $(TILE_ROOT)/build/mxu_tile
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# Every stage runs on eight threads; the router's result depends on the count.
+TILE_CORES = 8
 # ORFS stages must run one after another, so a parallel caller's jobs are kept out of it.
 TILE_FLOW = $(MAKE) -j1 -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(TILE_ROOT)/flow/mxu_tile/config.mk \
     WORK_HOME=$(TILE_WORK) \
-    NUM_CORES=8 \
+    NUM_CORES=$(TILE_CORES) \
     DONT_USE_CELLS="$(TILE_DONT_USE)"
 TILE_RESULTS = $(TILE_WORK)/results/asap7/mxu_tile/base
 # Stages are judged by the content of their inputs: a stage whose inputs changed loses its results and
 # those of later stages before the flow runs, and kept results are dated in stage order.
 TILE_STAMPS = python3 $(TILE_ROOT)/flow/scripts/stage_stamps.py --stages $(TILE_ROOT)/flow/mxu_tile/stages.txt \
-    --results $(TILE_RESULTS) --root $(TILE_ROOT)
+    --results $(TILE_RESULTS) --root $(TILE_ROOT) --var 'DONT_USE=$(TILE_DONT_USE)' --var CORES=$(TILE_CORES)
 
 
 .PHONY: tile-views-write

@@ -19,6 +19,7 @@ A stage list has, for each stage in flow order:
   stage NAME FILE...   the results that show the stage has completed, in the results folder
   clear PATTERN...     every result the stage writes (default: the files above)
   input PATTERN...     its inputs, from the project root or absolute; ${NAME} takes a --var value
+  value NAME...        --var settings that the stage depends on, hashed by value
 An input pattern that matches no file is an error, so a renamed input cannot drop out of the hash.
 """
 import argparse
@@ -54,6 +55,11 @@ def read_stages(path, variables):
                 stages[-1][2].extend(words[1:])
             elif words[0] == "input" and len(words) >= 2 and stages:
                 stages[-1][3].extend(words[1:])
+            elif words[0] == "value" and len(words) >= 2 and stages:
+                for name in words[1:]:
+                    if name not in variables:
+                        fail(f"{path}:{number}: value {name} has no --var")
+                    stages[-1][3].append("=" + name + "=" + variables[name])
             else:
                 fail(f"{path}:{number}: cannot parse '{line}'")
     if not stages:
@@ -75,6 +81,9 @@ def stage_hashes(root, stages):
     for name, _, _, inputs in stages:
         digest = hashlib.sha256(previous.encode())
         for pattern in inputs:
+            if pattern.startswith("="):
+                digest.update(f"{pattern[1:]}\n".encode())
+                continue
             for path in input_files(root, pattern):
                 with open(path, "rb") as handle:
                     content = hashlib.sha256(handle.read()).hexdigest()
