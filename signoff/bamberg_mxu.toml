@@ -53,3 +53,9 @@ scheme = "qualified"
 from = ["u_ring.hold_seed", "u_ring.hold_tile"]
 to = ["u_ring.seed_data", "u_ring.seed_tile"]
 reason = "written only while no transfer is busy and held while the request is high; captured on the synchronized request's rising edge"
+
+# RESERVED COMMAND BITS
+[[allow]]
+what = "unread_input"
+names = ["cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]"]
+reason = "command word bits 31:12 must be zero and are ignored, as the interface specification's command word table gives them; the sequencer reads bits 11:0 only"
