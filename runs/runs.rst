@@ -151,3 +151,25 @@ does not give the figure.
      - 5
      - -
      - ``2026-12-21-top-route.rst``
+   * - 2026-12-22
+     - ``bamberg_mxu``
+     - pins off the straps, SRAMs 0.288 um apart, no routed ECO
+     - GDS, sign-off run (FAIL: electrical, slack, clocks, ir, structure)
+     - met
+     - 0
+     - -12.1 (FF)
+     - 0
+     - 0 (router)
+     - -
+     - ``2026-12-22-top-signoff.rst``
+   * - 2026-12-22
+     - both, flat
+     - flat timing, routed top
+     - GDS
+     - +32.1
+     - -
+     - -23.9 (FF)
+     - -
+     - -
+     - -
+     - ``2026-12-22-top-signoff.rst``

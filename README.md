@@ -9,20 +9,24 @@ which holds the command sequencer, eight 256x64 SRAMs, the operand network, the
 result gather and a node of the core's register ring. The outline is an L: a 3:2
 rectangle less its northeast quarter.
 
-![Placed top on the L outline](runs/bamberg_mxu_placed.png)
+![Routed top on the L outline](runs/bamberg_mxu_routed.png)
 
 The design is **not signed off**. The tile (`mxu_tile`) is routed to GDS and its
-full `signoff` run says SIGNOFF PASS. The top is placed, has its clock tree and is
-globally routed with no overflow. Its detailed route was not finished in this pass, so
-the top's GDS, its `signoff` run and flat timing on the routed top are still to come.
-The RTL is frozen at commit `605299c`.
+full `signoff` run says SIGNOFF PASS. The top is routed to GDS with no routing
+violation, and its first full `signoff` run, in both modes, says SIGNOFF FAIL on five
+checks: pin slew and one hold endpoint (the misses that the routed ECO, now switched
+off, was written for), clock skew at the port registers and clock slew on seven pins,
+static VSS drop 0.08 points over its 2% budget in one corner of the spine, and the
+reserved command bits, which are now listed and pass. Every miss is a row of
+`signoff/pending`. The RTL is frozen at commit `605299c`.
 
 ## Targets and results
 
 The tile's figures come from its build with the flow of commit `3762638` and its views
-and sign-off run at commit `218c9fe`. The top's come from its clock tree and global route
-with the flow of commit `7f34fe2`, and the flat figures and the target check from the
-databases of those builds at commit `b884478`. Each run is recorded in `runs/`.
+and sign-off run at commit `218c9fe`. The top's come from its build with the flow of
+commit `b8bd86a` (the last flow change before its finishing stage ran) and its sign-off
+run, scan shift, flat timing and target check on that build. Each run is recorded in
+`runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,17 +40,21 @@ databases of those builds at commit `b884478`. Each run is recorded in `runs/`.
 | tile static IR drop | 1% of the 3% budget | 0.24% | same |
 | tile DRC, LVS, routing, slew | clean | clean | same |
 | tile utilization | 58% | 58.0% at the floorplan, 62.4% routed | `runs/2026-12-21-tile-route.rst`, top check |
-| top setup at SS, global route | met | +20.7 ps | `runs/2026-12-21-top-route.rst` |
-| top hold, global route | met | 10 misses, worst -17.3 ps (routed ECO to mend) | same |
-| top detailed route | clean | 5 violations left (iteration 46 of 64) at the south-edge pins and SRAM joints, route unfinished | same |
-| top GDS, sign-off, IR drop, DRC, LVS | met | not run yet | |
-| flat timing, 16 instances | operand and drain paths met | all met at SS and FF (top at global route, estimated) | `runs/2026-12-21-flat-timing-grt.rst` |
-| flat timing, whole design | met | -28.5 ps setup, -28.8 ps hold at FF on two scan paths (estimate) | same |
-| SLVT share | at most 28% of all cells | 15.6% of the top's placed cells, 0% in the tile, 0.6% over all | `flow/scripts/check_top.py` |
+| top sign-off | SIGNOFF PASS | **FAIL**: electrical, slack, clocks, ir (structure passes alone since) | `runs/2026-12-22-top-signoff.rst` |
+| top setup, routed | met at SS with 5% OCV | met in both modes at every corner | same |
+| top hold, routed | met at SS and FF | one endpoint -12.1 ps at FF (scan, tile to top) | same |
+| top pin slew | at most 320 ps | 122 pins over at SS, worst 454.5 ps | same |
+| top clock port skew, clock slew | at most 62.5 ps, 60 ps | 109 ps at SS (18 of 843 port registers), 146.6 ps at TT (7 pins) | same |
+| top static IR drop | 2% of the 3% budget | VDD met, VSS 2.08% | same |
+| top detailed route, LVS, gate-level bench | clean, pass | 0 violations, LVS pass, gatesim 20 of 20 | same |
+| flat timing, 16 instances | operand and drain paths met | all met at SS and FF; worst setup +433.5 ps, worst hold +6.3 ps at FF | same |
+| flat timing, whole design | met | setup +32.1 ps, hold +17.8 ps at SS, -23.9 ps at FF on the same scan endpoint | same |
+| scan shift, routed netlists | every chain shifts | 17 of 17 chains, both levels | same |
+| SLVT share | at most 28% of all cells | 12.2% of the top's routed cells, 0% in the tile, 0.6% over all | `flow/scripts/check_top.py` |
 | channels between tiles | at most 12 um | 10.0 um (20 channels) | `flow/scripts/check_top.py` |
-| pin sides, macro orientation, notch | as the requirements give | met | `flow/scripts/check_top.py` |
+| pin sides, macro orientation, notch, routing layers | as the requirements give | met on the routed top | `flow/scripts/check_top.py` |
 | tile size | about 22,000 cells | 24,880 at synthesis, 26,726 routed | `runs/2026-12-21-trial-synthesis.rst` |
-| top size | about 10,000 cells | 19,512 at synthesis | `runs/2026-12-21-trial-synthesis.rst` |
+| top size | about 10,000 cells | 19,512 at synthesis, 22,661 routed | `runs/2026-12-21-trial-synthesis.rst`, top check |
 
 ## Using the repository
 
@@ -59,8 +67,8 @@ both levels, the tile's flow through placement with the floorplan, supply and sc
 (`flow/scripts/check_floorplan.py`), the top's floorplan on the placed tile's views with
 its outline, pin, macro and channel check (`flow/scripts/check_top.py`), the four-state
 reset simulation, the scan shift simulation of the placed tile, the top's synthesis, and
-`signoff run --early` at both levels. It took 15 minutes on a clean clone with an empty
-HOME, with the top's detailed route running beside it.
+`signoff run --early` at both levels. It took 12.6 minutes on a clean clone with an
+empty HOME at commit `fc503ef`, with the top's global route running beside it.
 
 Other targets:
 
@@ -70,11 +78,15 @@ Other targets:
 | `make views` | writes the hand-off views of both levels into `build/views` (GDS, LEF, Liberty at SS, FF and TT, routed netlist, SPEF, SDC of both modes, checksums) |
 | `make own-checks` | four-state reset check, tile and top floorplan checks, scan shift through every chain on the routed netlists, flat timing |
 | `make flat-timing` | flat timing of both levels in sta from the sign-off runs' netlists and SPEFs, per-instance operand and drain slack |
-| `make tile-final`, `make top-final` | the flows into `build/` (the top's includes the routed ECO, `top-eco`) |
+| `make tile-final`, `make top-final` | the flows into `build/`; `TOP_ECO=1` adds the top's routed ECO (`top-eco`), which is off by default (see the open items) |
 | `make cases` | regenerates the testbench data in `tests/cases/` from the model |
 
-`make signoff` and `make views` have not yet completed in one go: the top's detailed
-route did not finish in this pass.
+The flows judge their stages by the content of their inputs
+(`flow/scripts/stage_stamps.py`, with each level's stage list in `flow/*/stages.txt`): a
+stage whose scripts, settings or tile views changed loses its results and those of the
+stages after it, and results whose inputs are unchanged are kept, whatever the files'
+dates. `make signoff` and `make views` have not yet completed in one go; their steps
+ran one by one for the figures above.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 counts), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
@@ -97,14 +109,16 @@ pytest.
 
 ## Open items
 
-- The top's detailed route: 5 violations were left in iteration 46 of 64 when this
-  pass ended, still routing. Most sit below the south edge's load pins, which stand under the SRAM columns
-  where the SRAMs' macro grid brings M5 straps down to y = 0.288 um. The rest sit where
-  stacked SRAMs abut. The next run keeps the M5 pins off those straps' columns and looks
-  at the SRAM joint.
-- Then the top's routed ECO (slew and hold), GDS, its full `signoff` run in both modes,
-  flat timing on the routed top, the scan shift simulation on the routed top, and the top
-  target check on the routed database (signal layers, notch wires).
-- The flat run shows two scan paths about 29 ps short (estimate at the global route).
+- The top's sign-off misses, each a row of `signoff/pending` with its figures: pin slew
+  (122 pins at SS) and one hold endpoint at FF (-12.1 ps, a scan path from `u_tile_1`
+  into the top), clock skew at the port registers (109 ps against 62.5) and clock slew on
+  seven pins (146.6 ps against 60), and the VSS drop of 2.08% above the spine's east SRAM
+  column, where the core grid has VDD straps but no VSS straps.
+- The routed ECO (`TOP_ECO=1`) is off: its detailed route rerouted the whole top over the
+  old wires, also with the guides of the unchanged nets cleared. Destroying every signal
+  wire and keeping the guides, a full detailed route of about 80 minutes, is the next
+  thing to try.
+- Flat timing shows the same scan endpoint 23.9 ps short of hold at FF, 11.8 ps worse
+  than the top's own run.
 - The locked planned sizes (44,000 cells for the tile and 20,000 for the top) are
   twice the requirements' estimates of 22,000 and 10,000; see `signoff/pending`.
