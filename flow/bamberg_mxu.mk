@@ -17,7 +17,8 @@ TOP_TILE_LEF ?= $(TOP_ROOT)/build/mxu_tile/results/asap7/mxu_tile/base/mxu_tile.
 # Stages are judged by the content of their inputs, the tile's views among them (see the tile's flow).
 TOP_STAMPS = python3 $(TOP_ROOT)/flow/scripts/stage_stamps.py --stages $(TOP_ROOT)/flow/bamberg_mxu/stages.txt \
     --results $(TOP_RESULTS) --root $(TOP_ROOT) --var TILE_RESULTS=$(dir $(TOP_TILE_LEF)) --var TOP_ECO=$(TOP_ECO) \
-    --var 'DONT_USE=$(TOP_DONT_USE)' --var ROUTE_CORES=$(TOP_ROUTE_CORES)
+    --var 'DONT_USE=$(TOP_DONT_USE)' --var ROUTE_CORES=$(TOP_ROUTE_CORES) \
+    --var LOGS=$(TOP_WORK)/logs/asap7/bamberg_mxu/base
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-check top-floorplan-early top-check-early top-timing top-pictures top-clean
 

@@ -18,7 +18,8 @@ TILE_RESULTS = $(TILE_WORK)/results/asap7/mxu_tile/base
 # Stages are judged by the content of their inputs: a stage whose inputs changed loses its results and
 # those of later stages before the flow runs, and kept results are dated in stage order.
 TILE_STAMPS = python3 $(TILE_ROOT)/flow/scripts/stage_stamps.py --stages $(TILE_ROOT)/flow/mxu_tile/stages.txt \
-    --results $(TILE_RESULTS) --root $(TILE_ROOT) --var 'DONT_USE=$(TILE_DONT_USE)' --var CORES=$(TILE_CORES)
+    --results $(TILE_RESULTS) --root $(TILE_ROOT) --var 'DONT_USE=$(TILE_DONT_USE)' --var CORES=$(TILE_CORES) \
+    --var LOGS=$(TILE_WORK)/logs/asap7/mxu_tile/base
 
 
 .PHONY: tile-views-write
