@@ -62,8 +62,15 @@ corners, crossings, grid, bench, constrained, exceptions, coverage, sdc, gatesim
                        fail slew/func/TT: 146.55 ps (at most 60), u_gather/gather_data[90]$_DFF_P_/CLK; 7 of 5151 pins over (same in shift)
                        fail port_skew/func/TT/clk: 0.10521 ns; fail port_skew/func/FF/clk: 0.10166 ns
     FAIL  ir           fail drop/VSS: 2.0806 % (at most 2), 14.6 mV at place6530 (211.194, 85.59)
+    FAIL  drc          fail rule/M6.W.2: 652 of 'Max. vertical width of M6 : 640nm' at (237.90, 144.96) ... and 649 more
+                       fail rule/V7.M7.EN.1: 124 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm' at (232.69, 39.79) ... and 121 more
+                       note: the deck ran on 371 of the die's 1855 windows
+    FAIL  levels       fail mxu_tile: no run of its own has judged this GDS
+    SIGNOFF FAIL bamberg_mxu (not signed off): 22 passed; failed: structure, ir, drc, slack, clocks, electrical, levels
 
-The DRC result is in the section below. Setup met in both modes at every corner.
+Figures: setup slack +49.3 ps, hold slack -12.1 ps, 25,710 timed endpoints, 472,700 um
+of wire, 63.7 mW. Setup met in both modes at every corner. The whole run took 70 minutes
+on eight threads, 60 of them in DRC.
 
 - ``structure``: bits 31:12 of ``cmd_data`` are reserved and ignored by the interface
   specification. They are now listed under ``[[allow]]``, and ``signoff run --only
@@ -80,7 +87,21 @@ The DRC result is in the section below. Setup met in both modes at every corner.
   there, which was read from the final database. The cause in the grid script has not
   been found yet.
 
-All five are rows of ``signoff/pending``.
+- ``drc``: both rules fire where the core grid's M5 straps meet the M8 mesh (the
+  markers sit on the strap columns, e.g. x = 237.9 and 243.3 um). The M5-to-M8 via
+  stacks leave M6 and M7 pads as tall as the 1.6 um M8 strap, beyond M6's 640 nm
+  maximum width. The tile has no M8 and passed DRC. Not yet changed in the grid script.
+- ``levels``: while this run was in its DRC, ``make views`` ran the tile's finishing
+  report again (the report's log was not yet part of the stage bookkeeping), which wrote
+  the tile's GDS again with new dates inside it; the tile's sign-off run had judged the
+  earlier file. The same ``make views`` then finished the top again on that GDS. The
+  tile's sign-off run was repeated on the new GDS: **SIGNOFF PASS**, 26 checks, with the
+  same figures (setup +78.5 ps, hold +14.8 ps at FF). ``signoff run --only levels`` on
+  the top then gave ``PASS  levels       1 of 1 items passed``. The top's other checks
+  judged the top's GDS as first finished; the second finish differs from it by the tile
+  GDS it merged, which was not compared beyond this.
+
+The rows for electrical, slack, clocks, ir and drc are in ``signoff/pending``.
 
 Routed ECO
 ----------

@@ -154,12 +154,12 @@ does not give the figure.
    * - 2026-12-22
      - ``bamberg_mxu``
      - pins off the straps, SRAMs 0.288 um apart, no routed ECO
-     - GDS, sign-off run (FAIL: electrical, slack, clocks, ir, structure)
-     - met
+     - GDS, sign-off run (FAIL: electrical, slack, clocks, ir, drc, structure, levels)
+     - +49.3
      - 0
      - -12.1 (FF)
      - 0
-     - 0 (router)
+     - 776 markers
      - -
      - ``2026-12-22-top-signoff.rst``
    * - 2026-12-22

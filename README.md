@@ -14,11 +14,12 @@ rectangle less its northeast quarter.
 The design is **not signed off**. The tile (`mxu_tile`) is routed to GDS and its
 full `signoff` run says SIGNOFF PASS. The top is routed to GDS with no routing
 violation, and its first full `signoff` run, in both modes, says SIGNOFF FAIL on five
-checks: pin slew and one hold endpoint (the misses that the routed ECO, now switched
-off, was written for), clock skew at the port registers and clock slew on seven pins,
-static VSS drop 0.08 points over its 2% budget in one corner of the spine, and the
-reserved command bits, which are now listed and pass. Every miss is a row of
-`signoff/pending`. The RTL is frozen at commit `605299c`.
+checks and two more that pass when run again: pin slew and one hold endpoint (the
+misses that the routed ECO, now switched off, was written for), clock skew at the port
+registers and clock slew on seven pins, static VSS drop 0.08 points over its 2% budget
+in one corner of the spine, and DRC (776 markers of two rules where the grid's M5 straps
+meet the M8 mesh); the reserved command bits are now listed, and the tile's GDS was
+judged again for the levels check. Every miss is a row of `signoff/pending`. The RTL is frozen at commit `605299c`.
 
 ## Targets and results
 
@@ -40,13 +41,14 @@ run, scan shift, flat timing and target check on that build. Each run is recorde
 | tile static IR drop | 1% of the 3% budget | 0.24% | same |
 | tile DRC, LVS, routing, slew | clean | clean | same |
 | tile utilization | 58% | 58.0% at the floorplan, 62.4% routed | `runs/2026-12-21-tile-route.rst`, top check |
-| top sign-off | SIGNOFF PASS | **FAIL**: electrical, slack, clocks, ir (structure passes alone since) | `runs/2026-12-22-top-signoff.rst` |
+| top sign-off | SIGNOFF PASS | **FAIL**: electrical, slack, clocks, ir, drc (structure and levels pass alone since) | `runs/2026-12-22-top-signoff.rst` |
 | top setup, routed | met at SS with 5% OCV | met in both modes at every corner | same |
 | top hold, routed | met at SS and FF | one endpoint -12.1 ps at FF (scan, tile to top) | same |
 | top pin slew | at most 320 ps | 122 pins over at SS, worst 454.5 ps | same |
 | top clock port skew, clock slew | at most 62.5 ps, 60 ps | 109 ps at SS (18 of 843 port registers), 146.6 ps at TT (7 pins) | same |
 | top static IR drop | 2% of the 3% budget | VDD met, VSS 2.08% | same |
-| top detailed route, LVS, gate-level bench | clean, pass | 0 violations, LVS pass, gatesim 20 of 20 | same |
+| top detailed route, LVS, gate-level bench | clean, pass | 0 router violations, LVS pass, gatesim 20 of 20 | same |
+| top DRC | clean | M6.W.2 652, V7.M7.EN.1 124 markers (371 of 1,855 windows), at the M5-to-M8 via stacks | same |
 | flat timing, 16 instances | operand and drain paths met | all met at SS and FF; worst setup +433.5 ps, worst hold +6.3 ps at FF | same |
 | flat timing, whole design | met | setup +32.1 ps, hold +17.8 ps at SS, -23.9 ps at FF on the same scan endpoint | same |
 | scan shift, routed netlists | every chain shifts | 17 of 17 chains, both levels | same |
@@ -113,7 +115,8 @@ pytest.
   (122 pins at SS) and one hold endpoint at FF (-12.1 ps, a scan path from `u_tile_1`
   into the top), clock skew at the port registers (109 ps against 62.5) and clock slew on
   seven pins (146.6 ps against 60), and the VSS drop of 2.08% above the spine's east SRAM
-  column, where the core grid has VDD straps but no VSS straps.
+  column, where the core grid has VDD straps but no VSS straps, and DRC at the core
+  grid's M5-to-M8 via stacks, whose M6 and M7 pads are as tall as the 1.6 um M8 strap.
 - The routed ECO (`TOP_ECO=1`) is off: its detailed route rerouted the whole top over the
   old wires, also with the guides of the unchanged nets cleared. Destroying every signal
   wire and keeping the guides, a full detailed route of about 80 minutes, is the next
