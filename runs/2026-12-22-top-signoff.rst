@@ -114,8 +114,11 @@ nothing left to do, and 160 nets lost their wires. Its detailed route then repor
 guides for every net, and the router routed every net again over the old wires. It was
 stopped. A second try that cleared the guides of the unchanged nets gave the router
 only the changed nets (1,999 wires in track assignment) but still 135,256 violations at
-10% of the first iteration, so it was stopped too. The ECO stays off (``TOP_ECO=0``)
-until its route keeps the unchanged nets.
+10% of the first iteration, so it was stopped too. A third try destroyed the wires of
+every signal net and kept the guides, as a full detailed route: on six threads its first
+iteration ended with 9,401 violations after 51 minutes (the flow's own route: 9,390),
+so it behaves as a normal route, and it was stopped there for lack of time. The ECO stays
+off (``TOP_ECO=0``); the third way, on twelve threads, is the one to finish next.
 
 Scan shift
 ----------

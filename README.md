@@ -119,8 +119,9 @@ pytest.
   grid's M5-to-M8 via stacks, whose M6 and M7 pads are as tall as the 1.6 um M8 strap.
 - The routed ECO (`TOP_ECO=1`) is off: its detailed route rerouted the whole top over the
   old wires, also with the guides of the unchanged nets cleared. Destroying every signal
-  wire and keeping the guides, a full detailed route of about 80 minutes, is the next
-  thing to try.
+  wire and keeping the guides routes like the flow's own route (9,401 violations after
+  its first iteration, against 9,390); finished, that is about 80 minutes on twelve
+  threads.
 - Flat timing shows the same scan endpoint 23.9 ps short of hold at FF, 11.8 ps worse
   than the top's own run.
 - The locked planned sizes (44,000 cells for the tile and 20,000 for the top) are
