@@ -20,7 +20,8 @@ A stage list has, for each stage in flow order:
   clear PATTERN...     every result the stage writes (default: the files above)
   input PATTERN...     its inputs, from the project root or absolute; ${NAME} takes a --var value
   value NAME...        --var settings that the stage depends on, hashed by value
-An input pattern that matches no file is an error, so a renamed input cannot drop out of the hash.
+A wildcard input pattern that matches no file is an error, so renamed inputs cannot drop out of the
+hash; a plain path that is absent is hashed as absent, so the stage reruns once it appears.
 """
 import argparse
 import glob
@@ -68,7 +69,11 @@ def read_stages(path, variables):
 
 
 def input_files(root, pattern):
+    """A plain path that does not exist yet (a view of a block not built) counts as absent; a
+    wildcard pattern that matches nothing is an error."""
     path = pattern if os.path.isabs(pattern) else os.path.join(root, pattern)
+    if not glob.has_magic(path):
+        return [path]
     files = sorted(f for f in glob.glob(path) if os.path.isfile(f))
     if not files:
         fail(f"input pattern '{pattern}' matches no file")
@@ -85,8 +90,11 @@ def stage_hashes(root, stages):
                 digest.update(f"{pattern[1:]}\n".encode())
                 continue
             for path in input_files(root, pattern):
-                with open(path, "rb") as handle:
-                    content = hashlib.sha256(handle.read()).hexdigest()
+                if not os.path.isfile(path):
+                    content = "absent"
+                else:
+                    with open(path, "rb") as handle:
+                        content = hashlib.sha256(handle.read()).hexdigest()
                 shown = os.path.relpath(path, root) if path.startswith(root) else path
                 digest.update(f"{shown} {content}\n".encode())
         previous = digest.hexdigest()
