@@ -69,8 +69,8 @@ both levels, the tile's flow through placement with the floorplan, supply and sc
 (`flow/scripts/check_floorplan.py`), the top's floorplan on the placed tile's views with
 its outline, pin, macro and channel check (`flow/scripts/check_top.py`), the four-state
 reset simulation, the scan shift simulation of the placed tile, the top's synthesis, and
-`signoff run --early` at both levels. It took 12.6 minutes on a clean clone with an
-empty HOME at commit `fc503ef`, with the top's global route running beside it.
+`signoff run --early` at both levels. It took 10.8 minutes on a clean clone with an
+empty HOME at commit `b8168d8`.
 
 Other targets:
 
