@@ -8,15 +8,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # CORE GRID
 # M1 and M2 follow the rows, M5 straps feed the rows in the channels, and the M8 and M9 mesh spans the
-# whole L above the signal layers. M8 pairs run at a quarter of the place pitch and are centred on the
+# whole L above the signal layers. M8 pairs run at a sixth of the place pitch and are centred on the
 # horizontal channels, so every channel's M5 straps meet M8 inside the channel, because the tiles cut
 # them off from the rest.
+# At a quarter of the place pitch (21.7 um), the M5 straps carried current up to 10.8 um to the next M8
+# pair, and the static drop reached 2.6% (at most 2%) in the pin channel between the west SRAM
+# columns, with the tiles' and SRAMs' power drawn through the same straps. OpenROAD's own analysis of
+# a trial placement, with the tiles' and SRAMs' power added, gave 2.3% on VDD and 2.2% on VSS at a
+# quarter, 1.2% and 1.5% at a sixth (14.4 um), and 1.1% and 1.4% at an eighth. A sixth keeps more of
+# M6 and M7 free of via stacks for signals.
 set mesh_width 1.6
 set mesh_spacing 0.8
-set mesh_pitch [expr {$pitch / 4}]
+set mesh_division 6
+set mesh_pitch [expr {$pitch / $mesh_division}]
 set pair_offset [expr {-$mesh_width - $mesh_spacing / 2}]
-set mesh_offset_y [expr {fmod($tile_side + $channel / 2 + $pair_offset + 4 * $mesh_pitch, $mesh_pitch)}]
-set mesh_offset_x [expr {fmod($tile_side + $channel / 2 + $pair_offset + 4 * $mesh_pitch, $mesh_pitch)}]
+set mesh_offset_y [expr {fmod($tile_side + $channel / 2 + $pair_offset + $mesh_division * $mesh_pitch, $mesh_pitch)}]
+set mesh_offset_x [expr {fmod($tile_side + $channel / 2 + $pair_offset + $mesh_division * $mesh_pitch, $mesh_pitch)}]
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
