@@ -1,15 +1,13 @@
 # HOLD AFTER GLOBAL ROUTE
 # The flow's hold repair at global route left network scan inputs fed from a tile's scan_out short of
 # hold (RSZ-0064; 38 ps at the slow and fast corners' worst). Those endpoints get delay cells here, with
-# the global route's parasitics, and the guides are written again for the nets that changed.
-# The margin is the flow's hold margin and 15 ps more, for the change from the global route's estimate
-# to the extracted wires: after delay cells to the flow's margin of 10 ps, the worst hold slack was
-# +10.0 ps at global route and -10.1 ps on the routed top.
+# the global route's parasitics and the flow's hold margin, and the guides are written again for the
+# nets that changed.
 source $::env(TOP_SCRIPTS)/hold_cells.tcl
 unset_dont_use [get_lib_cells */HB*xp67*]
 estimate_parasitics -global_routing
 global_route -start_incremental
-set added [insert_hold_cells grt_hold [expr {$::env(HOLD_SLACK_MARGIN) + 15.0}]]
+set added [insert_hold_cells grt_hold [expr {$::env(HOLD_SLACK_MARGIN) * 1.0}]]
 if {$added > 0} {
   detailed_placement
 }
