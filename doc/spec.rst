@@ -711,7 +711,9 @@ Power grid
 ----------
 
 The tile has power straps on M5 and routes signals on M1 to M5. The top routes signals up
-to M7, and its grid uses M8 and M9 with stacked vias down to the tile straps. Over the
+to M7, and its grid uses M8 and M9 with stacked vias down to the tile straps. The M8 and
+M9 strap pairs run at a sixth of the place pitch (14.4 um), one pair centred on each
+channel, so that no M5 strap carries current more than about 7 um to M8. Over the
 SRAMs a vertical M5 grid meets the macros' horizontal M4 supply rails. The static IR-drop
 budget of 3% per rail is split 1% (7 mV at 0.7 V) to the tile and 2% (14 mV) to the top,
 because the two drops add.

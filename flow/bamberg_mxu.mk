@@ -59,12 +59,13 @@ top-route: $(TOP_TILE_LEF)
 	$(TOP_STAMPS) record
 
 # ROUTED ECO
-# Slew and hold misses that the global route's repair left are mended on the routed database, and the
-# top is routed again. The ECO always starts from the router's filled database and replaces
-# the routed database that the finishing stage reads.
-# When any net changed, the ECO routes every signal net again from its guide (see eco.tcl), which
-# takes about as long as the flow's own detailed route. TOP_ECO=0 skips it and keeps the router's
-# database.
+# Setup, slew and hold misses that the global route's repair left are mended on the routed database.
+# The ECO always starts from the router's filled database and replaces the routed database that the
+# finishing stage reads. Its wires are extracted in a session of their own first (eco_extract.tcl),
+# since extract_parasitics drops the router's patches from the database it runs on. Setup is mended by
+# threshold swaps, which change no wire; nets that repair changes are routed again incrementally, and
+# only if that leaves violations is every signal net routed again from its guide (see eco.tcl).
+# TOP_ECO=0 skips it and keeps the router's database.
 TOP_ECO ?= 1
 TOP_ECO_DONE = $(TOP_RESULTS)/5_4_eco.done
 
@@ -74,6 +75,7 @@ top-eco: top-route
 	    rm -f $(TOP_ECO_DONE) && \
 	    $(TOP_FLOW) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc && \
 	    if [ "$(TOP_ECO)" = 1 ]; then \
+	        $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	        $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
 	    fi && \
 	    echo "TOP_ECO=$(TOP_ECO)" > $(TOP_ECO_DONE) && $(TOP_STAMPS) record; \

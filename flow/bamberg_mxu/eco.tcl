@@ -5,16 +5,18 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The routed wires are extracted once and read for both corners. New nets get estimates from their
+# The routed wires were extracted in a session of their own (eco_extract.tcl), so that this database
+# keeps the router's patches. The SPEF is read for both corners; new nets get estimates from their
 # global routes.
-proc extracted_parasitics {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc read_parasitics {spef} {
+  if {![file readable $spef]} {
+    utl::error FLW 351 "The ECO's SPEF $spef is missing."
+  }
   foreach scene [get_scenes *] {
     read_spef -corner $scene $spef
   }
 }
-extracted_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 proc report_state {label} {
   utl::report "$label: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
@@ -24,7 +26,12 @@ proc report_state {label} {
 report_state "Before the ECO"
 
 # NET SNAPSHOT
-# A net is unchanged only if its pins are the same pins of the same masters at the same places.
+# A net is unchanged only if its pins are the same pins of cells of the same footprint at the same
+# places. A cell's LVT, RVT and SLVT views share one footprint, so a threshold swap changes no net.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
 proc net_pins {} {
   set pins {}
   foreach net [[ord::get_db_block] getNets] {
@@ -34,7 +41,7 @@ proc net_pins {} {
     set members {}
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      lappend members "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]:[[$inst getMaster] getName]"
+      lappend members "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,][$inst getOrient]:[footprint [[$inst getMaster] getName]]"
     }
     foreach bterm [$net getBTerms] {
       lappend members [$bterm getName]
@@ -44,6 +51,11 @@ proc net_pins {} {
   return $pins
 }
 set before [net_pins]
+
+# SETUP
+# Paths short of setup on the extracted wires take SLVT cells where that keeps hold (vt_swap.tcl).
+source $::env(TOP_SCRIPTS)/vt_swap.tcl
+set swaps [swap_vt_for_setup 0 200]
 
 # REPAIR
 # Hold buffers added at global routing drove long network nets, which left slew misses, and a few
@@ -104,29 +116,68 @@ dict for {name members} $after {
 utl::report "Nets whose pins changed: $changed"
 
 # ROUTING
-# With wires left on unchanged nets, the router routed every net again over its old wires (509,000
-# violations after the first iteration); with their guides cleared as well, 135,000. So every signal
-# net loses its wires and keeps its guide, and the router routes the whole top as the flow's own route
-# does (9,401 violations after the first iteration against the flow's 9,390). With no changed net the
-# router's own database stays, since the extraction above has dropped its patches from this session.
-if {$changed == 0} {
-  file copy -force $::env(RESULTS_DIR)/5_3_fillcell.odb $::env(RESULTS_DIR)/5_route.odb
-  utl::report "No net changed: the router's database is kept."
-  exit
+# Only the changed nets lose their wires, and the router works around the rest, as the flow's own
+# route does after antenna repair. On the routed tile, 36 new buffers routed so in 13 minutes on four
+# threads with no violation left (the tile's whole route takes 51 minutes on eight). Should the
+# incremental route leave violations, every signal net is routed again from its guide.
+# A note on an earlier version: the ECO then ran extract_parasitics in this session before routing, and
+# the router then routed every net again over its old wires (509,000 violations after the first
+# iteration); the extraction now runs in a session of its own.
+proc route_args {report} {
+  set args [list -output_drc $report -verbose 1]
+  append_env_var args dbProcessNode -db_process_node 1
+  append_env_var args OR_SEED -or_seed 1
+  append_env_var args OR_K -or_k 1
+  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+  return $args
 }
+
+# The router's report lists each violation it leaves; a missing report counts as a failure.
+proc route_violations {report} {
+  if {![file readable $report]} {
+    utl::error FLW 352 "The router wrote no report $report."
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
 if {$changed > 0} {
   set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+  dict for {name members} $after {
+    if {[dict exists $before $name] && [dict get $before $name] eq $members} {
       continue
     }
-    if {[$net getWire] ne "NULL"} {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr destroyed
     }
   }
-  utl::report "Signal nets routed again from their guides: $destroyed"
-  detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1
+  utl::report "Changed nets whose wires were removed: $destroyed"
+  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+  detailed_route {*}[route_args $report]
+  set left [route_violations $report]
+  utl::report "Violations after the incremental route: $left"
+  if {$left > 0} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    utl::report "Signal nets routed again from their guides: $destroyed"
+    detailed_route {*}[route_args $report]
+    utl::report "Violations after the full route: [route_violations $report]"
+  }
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -137,5 +188,7 @@ check_placement
 # check reported.
 write_db $::env(RESULTS_DIR)/5_route.odb
 
-extracted_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+read_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_state "After the ECO"
