@@ -52,11 +52,6 @@ proc net_pins {} {
 }
 set before [net_pins]
 
-# SETUP
-# Paths short of setup on the extracted wires take SLVT cells where that keeps hold (vt_swap.tcl).
-source $::env(TOP_SCRIPTS)/vt_swap.tcl
-set swaps [swap_vt_for_setup 0 200]
-
 # REPAIR
 # Hold buffers added at global routing drove long network nets, which left slew misses, and a few
 # hold misses remained. Slew is repaired first, then hold.
@@ -73,6 +68,13 @@ set ::env(SLEW_MARGIN) 0
 set ::env(CAP_MARGIN) 0
 set ::env(HOLD_SLACK_MARGIN) 0
 global_route -start_incremental
+
+# CLOCK SINK SLEW
+# Tree nets whose buffer sinks break the slew limit get a buffer beside those sinks (clock_slew.tcl),
+# before data repair, because it moves the clock arrival of the registers behind them.
+source $::env(TOP_SCRIPTS)/clock_slew.tcl
+repair_clock_sink_slew 320 eco_clock
+
 repair_design_helper
 repair_timing_helper -hold
 
@@ -103,6 +105,12 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+
+# SETUP
+# Paths still short of setup take SLVT cells where that keeps hold (vt_swap.tcl). The swaps come last,
+# once the clock and hold repairs have set the arrivals, and change no placement.
+source $::env(TOP_SCRIPTS)/vt_swap.tcl
+set swaps [swap_vt_for_setup 0 200]
 global_route -end_incremental
 
 # CHANGED NETS
