@@ -48,15 +48,15 @@ proc repair_clock_sink_slew {limit prefix} {
     set dbu [$block getDbUnitsPerMicron]
     set x [expr {$sum_x / double([llength $pins]) / $dbu}]
     set y [expr {$sum_y / double([llength $pins]) / $dbu}]
-    insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $pins -location [list $x $y] \
-      -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
-    set new_net [$block findNet ${prefix}_net_$added]
-    if {$new_net eq "NULL"} {
-      utl::error FLW 371 "insert_buffer made no net ${prefix}_net_$added."
+    # insert_buffer appends a number to the names it is given, and returns the buffer.
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [[$driver getMaster] getName] \
+      -load_pins $pins -location [list $x $y] -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added]]
+    if {$buffer eq "NULL" || [[$buffer findITerm Y] getNet] eq "NULL"} {
+      utl::error FLW 371 "insert_buffer made no buffer with a driven net for [$net getName]."
     }
-    $new_net setSigType CLOCK
-    utl::info FLW 370 [format "%s: %d sinks up to %.1f ps of slew now hang on %s_%d at (%.1f, %.1f) um." \
-      [$net getName] [llength $pins] $worst $prefix $added $x $y]
+    [[$buffer findITerm Y] getNet] setSigType CLOCK
+    utl::info FLW 370 [format "%s: %d sinks up to %.1f ps of slew now hang on %s at (%.1f, %.1f) um." \
+      [$net getName] [llength $pins] $worst [$buffer getName] $x $y]
     incr added
   }
   return $added
