@@ -184,3 +184,36 @@ does not give the figure.
      - 18,128 markers
      - -
      - ``2026-12-22-top-rebuild-eco.rst``
+   * - 2026-12-22
+     - ``mxu_tile``
+     - rebuilt on a new machine, unchanged flow
+     - GDS, views, sign-off run (PASS)
+     - +78.5
+     - 0
+     - +14.8 (FF)
+     - 0
+     - 0
+     - -
+     - ``2026-12-22-third-build.rst``
+   * - 2026-12-22
+     - ``bamberg_mxu``
+     - M8 and M9 at a sixth of the pitch, incremental routed ECO with a clock-net buffer
+     - GDS, views, sign-off run (open: slack, clocks, electrical)
+     - +74.4
+     - 0
+     - -38.3 (FF)
+     - 0
+     - 0
+     - -
+     - ``2026-12-22-third-build.rst``
+   * - 2026-12-22
+     - both, flat
+     - flat timing, third top build
+     - GDS
+     - +66.8
+     - -
+     - -35.3 (FF)
+     - -
+     - -
+     - -
+     - ``2026-12-22-third-build.rst``
