@@ -18,6 +18,14 @@ proc read_parasitics {spef} {
 }
 read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
 
+# PORT BUDGETS
+# The SDC written before routing counts the port budgets from the register that was nearest the mean
+# arrival when the tree was built. The SDC is read again on the extracted wires, as sign-off reads it,
+# so that the budgets count from the routed tree's mean. Read as written, it made the ECO see the reset
+# input's hold met at registers clocked late, where sign-off found it 38 ps short.
+set ::clock_tree_built 1
+source $::env(TOP_SDC)
+
 proc report_state {label} {
   utl::report "$label: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
     hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
@@ -62,9 +70,11 @@ foreach inst [$block getInsts] {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67*]
-# The ECO mends only misses on the extracted wires, with no margin: a route that meets the limits is
-# left as it is, and the flow's margins were spent before routing.
-set ::env(SLEW_MARGIN) 0
+# The ECO mends only misses on the extracted wires, with no hold margin: a route that meets the limits
+# is left as it is, and the flow's margins were spent before routing. Slew is repaired 20% under the
+# limit, because the new buffers' wires are estimated: with no margin, one that the ECO added drove
+# 505 ps of slew once routed (at most 320).
+set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 0
 set ::env(HOLD_SLACK_MARGIN) 0
 global_route -start_incremental
