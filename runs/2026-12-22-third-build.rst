@@ -152,3 +152,40 @@ Top target check, scan shift, flat timing, views
   (new timestamps), so the top's finishing stage ran again from the same routed database
   too. The views therefore come from that second, otherwise identical, finish; the
   sign-off run read the first.
+
+Second ECO run and fourth sign-off run
+--------------------------------------
+
+The ECO of commit ``e9a57b6`` reads the SDC again on the extracted wires, so that the port
+budgets count from the routed tree's mean as in sign-off, and repairs slew 20% under the
+limit. It ran again from the router's database. Before it: setup +31.6 ps, hold -35.5 ps
+(the third run's ECO had seen -22.2 and -21.5 with the SDC as written). The clock-net
+buffer went in as before; ``repair_design`` inserted 15 buffers in 29 nets, hold repair
+214 buffers for 267 endpoints, and no SLVT swap was needed. 483 nets were routed again
+incrementally: 1,733 violations after the first iteration, 0 after the seventh (about 35
+minutes). After it: setup +25.6 ps, hold -1.9 ps, 16 slew violations.
+
+``signoff run signoff/bamberg_mxu.toml -j 14 --record``: **SIGNOFF FAIL**: 25 passed (routing,
+ir, drc and lvs among them); failed: levels; open: slack, clocks, electrical. Excerpt::
+
+    OPEN  electrical   fail slew/func/SS: 16 pins over; worst u_gather/_10335_/B 0.4462 ns (at most 0.32)
+                       fail capacitance/func/SS: 1 pins over; worst u_gather/wire14383/Y 23.2 fF (at most 23.04) (also TT, FF)
+    OPEN  slack        fail hold/func/FF: -0.004236 ns, rst_n to u_network/op_valid[6]$_DFF_P_/D; 3 of 12652 endpoints miss (the same in shift)
+    OPEN  clocks       fail port_skew/func/SS/clk: 0.0678 ns (at most 0.0625), u_sram_0/enable_q$_SDFF_PN0_/CLK at 0.5612, mean 0.4934; 3 of 840 port registers over
+    FAIL  levels       fail mxu_tile: no run of its own has judged this GDS; see 'signoff help levels'
+    PASS  power        note: the power of fakeram_256x64, mxu_tile is only what Liberty and power.macro_mw state, if anything, so power and IR drop are estimates
+
+Figures: setup +26.1 ps at SS (TT +218.8, FF +302.2); hold +25.6 ps at SS, +15.1 ps at TT,
+-4.2 ps at FF; clock slew 59.8 ps at TT; static drop 1.49% (10.4 mV); 0 judged DRC markers;
+24,153 placed cells; 472,910 um of wire. The drop and the power (65.3 mW) of this run leave
+out the tiles' own power, because of the ``levels`` failure: ``make views`` had written the
+tile's GDS again after the tile's sign-off run (see above), so sign-off found no tile run
+for it. The third run, with the tiles' power counted (184.5 mW), gave 1.49% too.
+
+Hold is now short only at FF, by 4.2 ps, at three ``rst_n`` endpoints. The slew and
+capacitance misses are mostly at the long-wire buffers that the ECO's ``repair_design``
+added (``wire14374`` to ``wire14383``), sized on estimated wires, and at their loads. The
+top target check passed again on this database (SLVT 11.3%). The scan shift simulation
+was started on it but had not finished when the session ended, and flat timing was not
+run on it; their figures above are from the third run. The tile's sign-off run was
+started again on its rewritten GDS and had not finished either.

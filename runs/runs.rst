@@ -217,3 +217,14 @@ does not give the figure.
      - -
      - -
      - ``2026-12-22-third-build.rst``
+   * - 2026-12-22
+     - ``bamberg_mxu``
+     - ECO reading the SDC again on the extracted wires, slew repaired 20% under the limit
+     - GDS, sign-off run (failed: levels; open: slack, clocks, electrical)
+     - +26.1
+     - 0
+     - -4.2 (FF)
+     - 0
+     - 0
+     - -
+     - ``2026-12-22-third-build.rst``

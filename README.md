@@ -13,19 +13,21 @@ rectangle less its northeast quarter.
 
 The design is **not signed off**. The tile (`mxu_tile`) is routed to GDS and its
 full `signoff` run says SIGNOFF PASS. The top was built again with a denser M8 and M9
-grid and an incremental routed ECO. Its third full `signoff` run leaves three checks
-open, each a row of `signoff/pending`; routing, LVS, DRC and static IR drop now pass.
-Left are hold from the reset input at 7 endpoints (-38.3 ps at FF), port register skew
-of 68.3 ps (at most 62.5) on three registers, and slew on 12 data pins at SS. The RTL is
-frozen at commit `605299c`.
+grid and an incremental routed ECO. Routing, LVS, DRC and static IR drop now pass. Its
+last full `signoff` run (the fourth) leaves three checks open, each a row of
+`signoff/pending`. Left are hold from the reset input at 3 endpoints at FF (-4.2 ps),
+port register skew of 67.8 ps (at most 62.5) on three registers, and slew on 16 data
+pins at SS. It also fails `levels`, because `make views` wrote the tile's GDS again after
+the tile's sign-off run. The RTL is frozen at commit `605299c`.
 
 ## Targets and results
 
 The tile's figures come from its build with the flow of commit `ac4f22e`, which gave the
 same figures as its earlier sign-off run. The top's figures come from its build with the
-flow of commit `700f9b3` and its third sign-off run, and flat timing, scan shift, the
-target check and the views ran on that build (`runs/2026-12-22-third-build.rst`). Each
-run is recorded in `runs/`.
+flow of commit `700f9b3` and its third sign-off run, and from the ECO of commit `e9a57b6`
+on the same routed database and the fourth sign-off run, as each row says. Flat timing,
+scan shift and the views ran on the third run's database only; the target check ran on
+both (`runs/2026-12-22-third-build.rst`). Each run is recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -39,22 +41,22 @@ run is recorded in `runs/`.
 | tile static IR drop | 1% of the 3% budget | 0.24% | same |
 | tile DRC, LVS, routing, slew | clean | clean | same |
 | tile utilization | 58% | 58.0% at the floorplan, 62.4% routed | `runs/2026-12-21-tile-route.rst`, top check |
-| top sign-off | SIGNOFF PASS | **not passed**: open slack, clocks, electrical | `runs/2026-12-22-third-build.rst` |
-| top setup, routed | met at SS with 5% OCV | met: +74.4 ps at SS, +225.3 ps at TT, +297.4 ps at FF | same |
-| top hold, routed | met at SS and FF | -16.1 ps at SS, -30.0 at TT, -38.3 at FF, all from `rst_n` (7 endpoints at FF) | same |
-| top pin slew | at most 320 ps | 12 pins over at SS (worst 508 ps), 1 at TT; every clock pin within it | same |
-| top clock port skew, clock slew | at most 62.5 ps, 60 ps | 68.3 ps at SS (3 of 840 port registers); clock slew 59.8 ps at TT | same |
-| top static IR drop | 2% of the 3% budget | met: VDD 1.22%, VSS 1.49% (184.5 mW, 169.5 of it in macros) | same |
+| top sign-off | SIGNOFF PASS | **FAIL** (fourth run): levels; open: slack, clocks, electrical | `runs/2026-12-22-third-build.rst` |
+| top setup, routed | met at SS with 5% OCV | met: +26.1 ps at SS, +218.8 ps at TT, +302.2 ps at FF (fourth run) | same |
+| top hold, routed | met at SS and FF | +25.6 ps at SS, +15.1 ps at TT, -4.2 ps at FF at 3 `rst_n` endpoints (fourth run; third run -38.3 ps) | same |
+| top pin slew, capacitance | at most 320 ps, Liberty's | 16 pins over at SS (worst 446 ps), none at TT and FF; one pin 23.2 fF against 23.04; every clock pin within it (fourth run) | same |
+| top clock port skew, clock slew | at most 62.5 ps, 60 ps | 67.8 ps at SS (3 of 840 port registers); clock slew 59.8 ps at TT (fourth run) | same |
+| top static IR drop | 2% of the 3% budget | met: VDD 1.22%, VSS 1.49% with the tiles' power counted (184.5 mW, third run); 1.49% in the fourth run, which left the tiles' power out | same |
 | top detailed route, LVS, gate-level bench | clean, pass | clean, pass; gatesim 20 of 20 | same |
-| top DRC | clean | clean (0 judged markers) | same |
-| flat timing, 16 instances | operand and drain paths met | all met at SS and FF; worst setup +514.4 ps, worst hold +9.4 ps at FF | same |
-| flat timing, whole design | met | setup +66.8 ps; hold -16.8 ps at SS, -35.3 ps at FF on the `rst_n` endpoint above | same |
-| scan shift, routed netlists | every chain shifts | 17 of 17 chains, both levels | same |
+| top DRC | clean | clean (0 judged markers) in both runs | same |
+| flat timing, 16 instances | operand and drain paths met | third run: all met at SS and FF; worst setup +514.4 ps, worst hold +9.4 ps at FF | same |
+| flat timing, whole design | met | third run: setup +66.8 ps; hold -16.8 ps at SS, -35.3 ps at FF on a `rst_n` endpoint | same |
+| scan shift, routed netlists | every chain shifts | third run: 17 of 17 chains, both levels | same |
 | SLVT share | at most 28% of all cells | 11.3% of the top's routed cells, 0% in the tile, 0.6% over all | `flow/scripts/check_top.py` |
 | channels between tiles | at most 12 um | 10.0 um (20 channels) | `flow/scripts/check_top.py` |
 | pin sides, macro orientation, notch, routing layers | as the requirements give | met on the routed top | `flow/scripts/check_top.py` |
 | tile size | about 22,000 cells | 24,880 at synthesis, 26,726 routed | `runs/2026-12-21-trial-synthesis.rst` |
-| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 24,189 routed | `runs/2026-12-22-third-build.rst` |
+| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 24,153 routed | `runs/2026-12-22-third-build.rst` |
 
 ## Using the repository
 
@@ -67,8 +69,8 @@ both levels, the tile's flow through placement with the floorplan, supply and sc
 (`flow/scripts/check_floorplan.py`), the top's floorplan on the placed tile's views with
 its outline, pin, macro and channel check (`flow/scripts/check_top.py`), the four-state
 reset simulation, the scan shift simulation of the placed tile, the top's synthesis, and
-`signoff run --early` at both levels. It took 12.4 minutes on a clean clone with an
-empty HOME at commit `43d9a53`.
+`signoff run --early` at both levels. It took 8.4 minutes on a clean clone with an
+empty HOME at commit `79af350`.
 
 Other targets:
 
@@ -90,8 +92,8 @@ yet, and its steps ran one by one for the figures above.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 counts), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
-`read_slang`, Verilator, Icarus Verilog, OpenROAD and sta, KLayout, and Python 3.11 with
-pytest.
+`read_slang`, Verilator, Icarus Verilog, OpenROAD and sta, KLayout, Python 3.11 with
+pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
 
 ## Layout of the repository
 
@@ -110,18 +112,20 @@ pytest.
 ## Open items
 
 - The top's sign-off misses, each a row of `signoff/pending` with its figures:
-  - Hold from `rst_n` at 7 endpoints at FF (-38.3 ps), 4 at TT and 1 at SS. The ECO
-    judged hold against the SDC written before routing, whose input budgets count from
-    a register chosen when the tree was built, while sign-off reads the SDC again. So the
-    ECO saw these endpoints met, and its one SLVT swap, on a delay cell of the `rst_n`
-    trunk, shortened them. The ECO should source the SDC again after reading the
-    extracted wires, as the clock-tree hook does.
-  - Port register skew of 68.3 ps on `u_sram_0/enable_q` and two others. Their leaves hang
+  - Hold from `rst_n` at 3 endpoints at FF (-4.2 ps). In the third run it was -38.3 ps
+    at 7 endpoints: that ECO judged hold against the SDC written before routing, whose
+    input budgets count from a register chosen when the tree was built. The ECO now
+    reads the SDC again on the extracted wires (commit `e9a57b6`).
+  - Port register skew of 67.8 ps on `u_sram_0/enable_q` and two others. Their leaves hang
     far from their level-4 buffer.
-  - Slew on 12 data pins at SS. The worst are a slew buffer that the ECO placed with
-    estimated wires and no margin, and drivers in the network.
-- `make views` ran the tile's finishing stage again by the flow's date rules although the
-  tile's stage stamps were current. That rewrote the tile's GDS, so the top's finishing
-  stage ran again too. The cause is not known yet.
+  - Slew on 16 data pins at SS and one capacitance miss. Most are at long-wire buffers that
+    the ECO's `repair_design` added on estimated wires, and at their loads.
+  - `levels`: `make views` ran the tile's finishing stage again by the flow's date rules,
+    although the tile's stage stamps were current. That rewrote the tile's GDS after the
+    tile's sign-off run, so the top's fourth run found no tile run for it and left the
+    tiles' power out of its power and IR figures. The cause in the date rules is not known
+    yet. The tile's sign-off run was started again at the end of the session and had not
+    finished.
+- The scan shift simulation and flat timing have not been run on the fourth run's database.
 - The locked planned sizes (44,000 cells for the tile and 20,000 for the top) are
   twice the requirements' estimates of 22,000 and 10,000; see `signoff/pending`.
