@@ -185,7 +185,8 @@ for it. The third run, with the tiles' power counted (184.5 mW), gave 1.49% too.
 Hold is now short only at FF, by 4.2 ps, at three ``rst_n`` endpoints. The slew and
 capacitance misses are mostly at the long-wire buffers that the ECO's ``repair_design``
 added (``wire14374`` to ``wire14383``), sized on estimated wires, and at their loads. The
-top target check passed again on this database (SLVT 11.4%). The scan shift simulation
-was started on it but had not finished when the session ended, and flat timing was not
-run on it; their figures above are from the third run. The tile's sign-off run was
-started again on its rewritten GDS and had not finished either.
+top target check passed again on this database (SLVT 11.4%), and ``make scan-shift-top``
+on its netlists: **SCAN SHIFT PASS**, 17 chains. Flat timing was not run on it; its figures
+above are from the third run. The tile's sign-off run, started again on its rewritten GDS
+(``signoff run signoff/mxu_tile.toml -j 10``, not recorded), says **SIGNOFF PASS** with the
+same figures, so the top's next run can read the tiles' power again.

@@ -25,9 +25,9 @@ the tile's sign-off run. The RTL is frozen at commit `605299c`.
 The tile's figures come from its build with the flow of commit `ac4f22e`, which gave the
 same figures as its earlier sign-off run. The top's figures come from its build with the
 flow of commit `700f9b3` and its third sign-off run, and from the ECO of commit `e9a57b6`
-on the same routed database and the fourth sign-off run, as each row says. Flat timing,
-scan shift and the views ran on the third run's database only; the target check ran on
-both (`runs/2026-12-22-third-build.rst`). Each run is recorded in `runs/`.
+on the same routed database and the fourth sign-off run, as each row says. Flat timing
+and the views ran on the third run's database only; the target check and scan shift ran
+on both (`runs/2026-12-22-third-build.rst`). Each run is recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -51,7 +51,7 @@ both (`runs/2026-12-22-third-build.rst`). Each run is recorded in `runs/`.
 | top DRC | clean | clean (0 judged markers) in both runs | same |
 | flat timing, 16 instances | operand and drain paths met | third run: all met at SS and FF; worst setup +514.4 ps, worst hold +9.4 ps at FF | same |
 | flat timing, whole design | met | third run: setup +66.8 ps; hold -16.8 ps at SS, -35.3 ps at FF on a `rst_n` endpoint | same |
-| scan shift, routed netlists | every chain shifts | third run: 17 of 17 chains, both levels | same |
+| scan shift, routed netlists | every chain shifts | 17 of 17 chains, both levels, third and fourth runs | same |
 | SLVT share | at most 28% of all cells | 11.3% of the top's routed cells, 0% in the tile, 0.6% over all | `flow/scripts/check_top.py` |
 | channels between tiles | at most 12 um | 10.0 um (20 channels) | `flow/scripts/check_top.py` |
 | pin sides, macro orientation, notch, routing layers | as the requirements give | met on the routed top | `flow/scripts/check_top.py` |
@@ -124,8 +124,8 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
     although the tile's stage stamps were current. That rewrote the tile's GDS after the
     tile's sign-off run, so the top's fourth run found no tile run for it and left the
     tiles' power out of its power and IR figures. The cause in the date rules is not known
-    yet. The tile's sign-off run was started again at the end of the session and had not
-    finished.
-- The scan shift simulation and flat timing have not been run on the fourth run's database.
+    yet. The tile's sign-off run, started again on the rewritten GDS, says SIGNOFF PASS;
+    the top's sign-off has not run again since.
+- Flat timing has not been run on the fourth run's database.
 - The locked planned sizes (44,000 cells for the tile and 20,000 for the top) are
   twice the requirements' estimates of 22,000 and 10,000; see `signoff/pending`.
