@@ -20,33 +20,29 @@ TOP_STAMPS = python3 $(TOP_ROOT)/flow/scripts/stage_stamps.py --stages $(TOP_ROO
     --var 'DONT_USE=$(TOP_DONT_USE)' --var ROUTE_CORES=$(TOP_ROUTE_CORES) \
     --var LOGS=$(TOP_WORK)/logs/asap7/bamberg_mxu/base
 
+# A stage that the stamps record as current is not handed to the flow, whose date rules could run it
+# again (see the tile's flow).
+TOP_STAGE = $(TOP_STAMPS) sync && \
+    if $(TOP_STAMPS) current $(1); then echo "The top's $(1) stage is current."; \
+    else $(TOP_FLOW) $(2) && $(TOP_STAMPS) record; fi
+
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-check top-floorplan-early top-check-early top-timing top-pictures top-clean
 
 # Synthesis stops at the netlist, because the database needs the tile's abstract.
 top-synth:
-	$(TOP_STAMPS) sync
-	$(TOP_FLOW) $(TOP_RESULTS)/1_2_yosys.v
-	$(TOP_STAMPS) record
+	$(call TOP_STAGE,synth,$(TOP_RESULTS)/1_2_yosys.v)
 
 top-floorplan: $(TOP_TILE_LEF)
-	$(TOP_STAMPS) sync
-	$(TOP_FLOW) floorplan
-	$(TOP_STAMPS) record
+	$(call TOP_STAGE,floorplan,floorplan)
 
 top-place: $(TOP_TILE_LEF)
-	$(TOP_STAMPS) sync
-	$(TOP_FLOW) place
-	$(TOP_STAMPS) record
+	$(call TOP_STAGE,place,place)
 
 top-cts: $(TOP_TILE_LEF)
-	$(TOP_STAMPS) sync
-	$(TOP_FLOW) cts
-	$(TOP_STAMPS) record
+	$(call TOP_STAGE,cts,cts)
 
 top-grt: $(TOP_TILE_LEF)
-	$(TOP_STAMPS) sync
-	$(TOP_FLOW) grt
-	$(TOP_STAMPS) record
+	$(call TOP_STAGE,grt,grt)
 
 # Detailed routing runs on twelve threads, the other stages on four. Both counts are fixed, because
 # the router's result depends on them. The router runs alone at its stage, and at eight threads its
@@ -54,9 +50,7 @@ top-grt: $(TOP_TILE_LEF)
 TOP_ROUTE_CORES = 12
 
 top-route: $(TOP_TILE_LEF)
-	$(TOP_STAMPS) sync
-	$(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_3_fillcell.odb
-	$(TOP_STAMPS) record
+	$(call TOP_STAGE,route,NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_3_fillcell.odb)
 
 # ROUTED ECO
 # Setup, slew and hold misses that the global route's repair left are mended on the routed database.
@@ -82,9 +76,7 @@ top-eco: top-route
 	fi
 
 top-final: top-eco
-	$(TOP_STAMPS) sync
-	$(TOP_FLOW) finish
-	$(TOP_STAMPS) record
+	$(call TOP_STAGE,final,finish)
 
 # HAND-OFF VIEWS
 # The top's timing views are written one corner per session, from the routed database and its SPEF.

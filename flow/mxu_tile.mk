@@ -22,43 +22,36 @@ TILE_STAMPS = python3 $(TILE_ROOT)/flow/scripts/stage_stamps.py --stages $(TILE_
     --var LOGS=$(TILE_WORK)/logs/asap7/mxu_tile/base
 
 
+# A stage whose results the stamps record as current is not handed to the flow at all: the flow's
+# date rules once ran the finishing stage again on current results (after other targets had written
+# the flow's objects folder), and the GDS written then was not the one that sign-off had judged.
+TILE_STAGE = $(TILE_STAMPS) sync && \
+    if $(TILE_STAMPS) current $(1); then echo "The tile's $(1) stage is current."; \
+    else $(TILE_FLOW) $(2) && $(TILE_STAMPS) record; fi
+
 .PHONY: tile-views-write
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-grt tile-route tile-final tile-views tile-views-early tile-pictures tile-check tile-clean
 
 tile-synth:
-	$(TILE_STAMPS) sync
-	$(TILE_FLOW) synth
-	$(TILE_STAMPS) record
+	$(call TILE_STAGE,synth,synth)
 
 tile-floorplan:
-	$(TILE_STAMPS) sync
-	$(TILE_FLOW) floorplan
-	$(TILE_STAMPS) record
+	$(call TILE_STAGE,floorplan,floorplan)
 
 tile-place:
-	$(TILE_STAMPS) sync
-	$(TILE_FLOW) place
-	$(TILE_STAMPS) record
+	$(call TILE_STAGE,place,place)
 
 tile-cts:
-	$(TILE_STAMPS) sync
-	$(TILE_FLOW) cts
-	$(TILE_STAMPS) record
+	$(call TILE_STAGE,cts,cts)
 
 tile-grt:
-	$(TILE_STAMPS) sync
-	$(TILE_FLOW) grt
-	$(TILE_STAMPS) record
+	$(call TILE_STAGE,grt,grt)
 
 tile-route:
-	$(TILE_STAMPS) sync
-	$(TILE_FLOW) route
-	$(TILE_STAMPS) record
+	$(call TILE_STAGE,route,route)
 
 tile-final:
-	$(TILE_STAMPS) sync
-	$(TILE_FLOW) finish
-	$(TILE_STAMPS) record
+	$(call TILE_STAGE,final,finish)
 
 # HAND-OFF VIEWS
 # The views come from the routed tile. TILE_VIEWS_STAGE=4_cts or 5_1_grt writes early ones, so that the
