@@ -68,15 +68,23 @@ set masters {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
+# The HB delay cells stay barred until hold repair: given them, repair_design split long nets with
+# HB1xp67 cells, and twelve of those drove 80 to 100 um wires at up to 446 ps of slew (at most 320).
 set_dont_use $::env(DONT_USE_CELLS)
-unset_dont_use [get_lib_cells */HB*xp67*]
-# The ECO mends only misses on the extracted wires, with no hold margin: a route that meets the limits
-# is left as it is, and the flow's margins were spent before routing. Slew is repaired 20% under the
-# limit, because the new buffers' wires are estimated: with no margin, one that the ECO added drove
-# 505 ps of slew once routed (at most 320).
+# The ECO mends only misses on the extracted wires: a route that meets the limits is left as it is,
+# and the flow's margins were spent before routing. Slew is repaired 20% under the limit, because the
+# new buffers' wires are estimated: with no margin, one that the ECO added drove 505 ps of slew once
+# routed (at most 320). repair_timing mends hold with no margin. Given 5 ps, it put an HB4 delay cell
+# on the reset input's net ahead of the network's reset logic (155 ps at SS once routed): the ECO judged
+# setup at 1.3 ps, and the routed paths through the cell were 51.1 ps short at SS. The margin of 5 ps is given only to the delay
+# cells in front of single endpoints with 150 ps of setup to spare (hold_cells.tcl): this session loads
+# two corners and takes the register nearest the mean at both as the port budgets' reference, where
+# sign-off takes one for each corner, and in the fourth run the ECO saw -1.9 ps of hold where
+# sign-off found -4.2 ps at FF.
 set ::env(SLEW_MARGIN) 20
 set ::env(CAP_MARGIN) 0
 set ::env(HOLD_SLACK_MARGIN) 0
+set hold_cell_margin 5
 global_route -start_incremental
 
 # CLOCK SINK SLEW
@@ -85,8 +93,24 @@ global_route -start_incremental
 source $::env(TOP_SCRIPTS)/clock_slew.tcl
 repair_clock_sink_slew 320 eco_clock
 
+# PORT REGISTER SKEW
+# Port registers must be clocked within 5% of the period of the registers' mean (the sign-off limit).
+# Leaf buffers of port registers more than 7.5 ps inside that limit take a faster or slower threshold
+# twin (port_skew.tcl), before hold repair, which then sees the new arrivals.
+source $::env(TOP_SCRIPTS)/port_skew.tcl
+foreach clock {clk ring_clk} {
+  set limit [expr {0.05 * [sta::time_sta_ui [[sta::find_clock $clock] period]]}]
+  repair_port_skew $clock $limit [expr {$limit - 7.5}]
+}
+
 repair_design_helper
+unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing_helper -hold
+# Hold repair can put a delay cell at the start of a long net: in the fourth and fifth ECO runs an HB4
+# drove 77 um to a scan input at 382 ps of slew. Slew is repaired once more, with the delay cells
+# barred again.
+set_dont_use [get_lib_cells */HB*xp67*]
+repair_design_helper
 
 
 # Only new and resized cells are legalized: the rest stay LOCKED, so their routed nets keep their pins.
@@ -110,7 +134,7 @@ detailed_placement
 
 # LEFTOVER HOLD MISSES
 source $::env(TOP_SCRIPTS)/hold_cells.tcl
-insert_hold_cells eco_hold 0
+insert_hold_cells eco_hold $hold_cell_margin
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -120,7 +144,8 @@ foreach inst $locked {
 # Paths still short of setup take SLVT cells where that keeps hold (vt_swap.tcl). The swaps come last,
 # once the clock and hold repairs have set the arrivals, and change no placement.
 source $::env(TOP_SCRIPTS)/vt_swap.tcl
-set swaps [swap_vt_for_setup 0 200]
+# Setup is brought to 10 ps where swaps can do it, because routing the changed nets moves it by a few.
+set swaps [swap_vt_for_setup 10 200]
 global_route -end_incremental
 
 # CHANGED NETS
@@ -210,3 +235,5 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 read_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_state "After the ECO"
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 10 -format end
