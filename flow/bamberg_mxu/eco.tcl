@@ -106,11 +106,6 @@ foreach clock {clk ring_clk} {
 repair_design_helper
 unset_dont_use [get_lib_cells */HB*xp67*]
 repair_timing_helper -hold
-# Hold repair can put a delay cell at the start of a long net: in the fourth and fifth ECO runs an HB4
-# drove 77 um to a scan input at 382 ps of slew. Slew is repaired once more, with the delay cells
-# barred again.
-set_dont_use [get_lib_cells */HB*xp67*]
-repair_design_helper
 
 
 # Only new and resized cells are legalized: the rest stay LOCKED, so their routed nets keep their pins.
@@ -136,6 +131,11 @@ detailed_placement
 source $::env(TOP_SCRIPTS)/hold_cells.tcl
 insert_hold_cells eco_hold $hold_cell_margin
 detailed_placement
+# New delay cells with loads more than 40 um away get a buffer for those loads (far_loads.tcl).
+source $::env(TOP_SCRIPTS)/far_loads.tcl
+if {[buffer_far_delay_cell_loads $masters 40 BUFx4_ASAP7_75t_R eco_far] > 0} {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
