@@ -228,3 +228,47 @@ does not give the figure.
      - 0
      - -
      - ``2026-12-22-third-build.rst``
+   * - 2026-12-22
+     - ``bamberg_mxu``
+     - ECO with leaf threshold swaps for port skew and a 5 ps hold margin in hold repair
+     - ECO (ECO's own timing, not signed off)
+     - -51.1
+     - -
+     - +4.6 (both corners)
+     - -
+     - -
+     - -
+     - ``2026-12-22-top-eco-signoff-pass.rst``
+   * - 2026-12-22
+     - ``bamberg_mxu``
+     - ECO with leaf threshold swaps, HB cells barred from slew repair, 5 ps on endpoint delay cells
+     - GDS, fifth sign-off run (open: electrical, 3 slew pins)
+     - +29.4
+     - 0
+     - +0.2 (FF)
+     - 0
+     - 0
+     - 3,876
+     - ``2026-12-22-top-eco-signoff-pass.rst``
+   * - 2026-12-22
+     - ``bamberg_mxu``
+     - the same, with a buffer for far loads of new delay cells
+     - GDS, sixth and seventh sign-off runs: **SIGNOFF PASS** (seventh)
+     - +28.5
+     - 0
+     - +1.2 (FF)
+     - 0
+     - 0
+     - 3,877
+     - ``2026-12-22-top-eco-signoff-pass.rst``
+   * - 2026-12-22
+     - both
+     - flat timing of the seventh run
+     - GDS
+     - +20.2
+     - -
+     - -1.1 (FF)
+     - -
+     - -
+     - -
+     - ``2026-12-22-top-eco-signoff-pass.rst``

@@ -11,23 +11,22 @@ rectangle less its northeast quarter.
 
 ![Routed top on the L outline](runs/bamberg_mxu_routed.png)
 
-The design is **not signed off**. The tile (`mxu_tile`) is routed to GDS and its
-full `signoff` run says SIGNOFF PASS. The top was built again with a denser M8 and M9
-grid and an incremental routed ECO. Routing, LVS, DRC and static IR drop now pass. Its
-last full `signoff` run (the fourth) leaves three checks open, each a row of
-`signoff/pending`. Left are hold from the reset input at 3 endpoints at FF (-4.2 ps),
-port register skew of 67.8 ps (at most 62.5) on three registers, and slew on 16 data
-pins at SS. It also fails `levels`, because `make views` wrote the tile's GDS again after
-the tile's sign-off run. The RTL is frozen at commit `605299c`.
+Both levels are signed off: `signoff` says SIGNOFF PASS on the tile (`mxu_tile`) and on
+the top (`bamberg_mxu`), each in a full run of both modes at every corner. The top passed
+after a routed ECO that moves the clocks of port registers near the skew limit and mends
+slew and hold (`runs/2026-12-22-top-eco-signoff-pass.rst`). Its hold at FF (+1.2 ps), clock
+slew (59.997 ps against 60) and data slew (317.8 ps against 320) pass with little room. The
+project's flat timing of both routed netlists still finds one scan path from a tile 1.1 ps
+short of hold at FF, which the top's own timing, read through the tile's views, gives
++12.4 ps (see Open items). The RTL is frozen at commit `605299c`.
 
 ## Targets and results
 
-The tile's figures come from its build with the flow of commit `ac4f22e`, which gave the
-same figures as its earlier sign-off run. The top's figures come from its build with the
-flow of commit `700f9b3` and its third sign-off run, and from the ECO of commit `e9a57b6`
-on the same routed database and the fourth sign-off run, as each row says. Flat timing
-and the views ran on the third run's database only; the target check and scan shift ran
-on both (`runs/2026-12-22-third-build.rst`). Each run is recorded in `runs/`.
+The tile's figures come from its build with the flow of commit `ac4f22e` and its sign-off
+runs, which gave the same figures each time. The top's figures come from its build with the
+flow of commit `700f9b3` (placement to detailed route) and the routed ECO and finishing stage
+of commit `cd35772`, signed off at commit `186fd6a` (the seventh run), unless a row names
+another run. Each run is recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,22 +40,22 @@ on both (`runs/2026-12-22-third-build.rst`). Each run is recorded in `runs/`.
 | tile static IR drop | 1% of the 3% budget | 0.24% | same |
 | tile DRC, LVS, routing, slew | clean | clean | same |
 | tile utilization | 58% | 58.0% at the floorplan, 62.4% routed | `runs/2026-12-21-tile-route.rst`, top check |
-| top sign-off | SIGNOFF PASS | **FAIL** (fourth run): levels; open: slack, clocks, electrical | `runs/2026-12-22-third-build.rst` |
-| top setup, routed | met at SS with 5% OCV | met: +26.1 ps at SS, +218.8 ps at TT, +302.2 ps at FF (fourth run) | same |
-| top hold, routed | met at SS and FF | +25.6 ps at SS, +15.1 ps at TT, -4.2 ps at FF at 3 `rst_n` endpoints (fourth run; third run -38.3 ps) | same |
-| top pin slew, capacitance | at most 320 ps, Liberty's | 16 pins over at SS (worst 446 ps), none at TT and FF; one pin 23.2 fF against 23.04; every clock pin within it (fourth run) | same |
-| top clock port skew, clock slew | at most 62.5 ps, 60 ps | 67.8 ps at SS (3 of 840 port registers); clock slew 59.8 ps at TT (fourth run) | same |
-| top static IR drop | 2% of the 3% budget | met: VDD 1.22%, VSS 1.49% with the tiles' power counted (184.5 mW, third run); 1.49% in the fourth run, which left the tiles' power out | same |
+| top sign-off | SIGNOFF PASS | **PASS**, 29 checks (seventh run) | `runs/2026-12-22-top-eco-signoff-pass.rst` |
+| top setup, routed | met at SS with 5% OCV | met: +28.5 ps at SS, +220.0 ps at TT, +301.9 ps at FF | same |
+| top hold, routed | met at SS and FF | met: +25.6 ps at SS, +14.6 ps at TT, +1.2 ps at FF | same |
+| top pin slew, capacitance | at most 320 ps, Liberty's | met: worst 317.8 ps at SS, 19.4 fF | same |
+| top clock port skew, clock slew | at most 62.5 ps, 60 ps | met: 59.0 ps at SS, 52.6 at TT, 55.3 at FF; clock slew 59.997 ps at TT | same |
+| top static IR drop | 2% of the 3% budget | met: VDD 1.29%, VSS 1.56% with the tiles' power counted (184.6 mW) | same |
 | top detailed route, LVS, gate-level bench | clean, pass | clean, pass; gatesim 20 of 20 | same |
-| top DRC | clean | clean (0 judged markers) in both runs | same |
-| flat timing, 16 instances | operand and drain paths met | third run: all met at SS and FF; worst setup +514.4 ps, worst hold +9.4 ps at FF | same |
-| flat timing, whole design | met | third run: setup +66.8 ps; hold -16.8 ps at SS, -35.3 ps at FF on a `rst_n` endpoint | same |
-| scan shift, routed netlists | every chain shifts | 17 of 17 chains, both levels, third and fourth runs | same |
-| SLVT share | at most 28% of all cells | 11.3% of the top's routed cells, 0% in the tile, 0.6% over all | `flow/scripts/check_top.py` |
+| top DRC | clean | clean (0 judged markers) | same |
+| flat timing, 16 instances | operand and drain paths met | met at SS and FF; worst setup +513.9 ps, worst hold +17.0 ps at FF | same |
+| flat timing, whole design | met | **missed**: setup +20.2 ps, hold +25.6 ps at SS, but -1.1 ps at FF on the scan path `u_tile_12/scan_out[3]` to `u_network/op_y[415]/SI` | same |
+| scan shift, routed netlists | every chain shifts | 17 of 17 chains, both levels, on the signed-off netlists | same |
+| SLVT share | at most 28% of all cells | 11.4% of the top's routed cells, 0% in the tile, 0.6% over all | `flow/scripts/check_top.py` |
 | channels between tiles | at most 12 um | 10.0 um (20 channels) | `flow/scripts/check_top.py` |
 | pin sides, macro orientation, notch, routing layers | as the requirements give | met on the routed top | `flow/scripts/check_top.py` |
 | tile size | about 22,000 cells | 24,880 at synthesis, 26,726 routed | `runs/2026-12-21-trial-synthesis.rst` |
-| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 24,153 routed | `runs/2026-12-22-third-build.rst` |
+| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 24,228 routed | `runs/2026-12-22-top-eco-signoff-pass.rst` |
 
 ## Using the repository
 
@@ -69,8 +68,8 @@ both levels, the tile's flow through placement with the floorplan, supply and sc
 (`flow/scripts/check_floorplan.py`), the top's floorplan on the placed tile's views with
 its outline, pin, macro and channel check (`flow/scripts/check_top.py`), the four-state
 reset simulation, the scan shift simulation of the placed tile, the top's synthesis, and
-`signoff run --early` at both levels. It took 8.4 minutes on a clean clone with an
-empty HOME at commit `79af350`.
+`signoff run --early` at both levels. It took 7.9 minutes on a clean clone with an
+empty HOME at commit `186fd6a`.
 
 Other targets:
 
@@ -87,8 +86,11 @@ The flows judge their stages by the content of their inputs
 (`flow/scripts/stage_stamps.py`, with each level's stage list in `flow/*/stages.txt`): a
 stage whose scripts, settings or tile views changed loses its results and those of the
 stages after it, and results whose inputs are unchanged are kept, whatever the files'
-dates. `make views` completed in one go on the third top build; `make signoff` has not
-yet, and its steps ran one by one for the figures above.
+dates. A stage that its stamps record as current is not handed to ORFS at all, whose own
+date rules once ran the tile's finishing stage again and rewrote its signed-off GDS. `make
+views` completed in one go on the signed-off top. `make signoff` has not run in one go; its
+steps ran one by one for the figures above, and its last step, flat timing with
+`--require-met`, fails on the hold miss listed under Open items.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 counts), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
@@ -111,21 +113,14 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
 
 ## Open items
 
-- The top's sign-off misses, each a row of `signoff/pending` with its figures:
-  - Hold from `rst_n` at 3 endpoints at FF (-4.2 ps). In the third run it was -38.3 ps
-    at 7 endpoints: that ECO judged hold against the SDC written before routing, whose
-    input budgets count from a register chosen when the tree was built. The ECO now
-    reads the SDC again on the extracted wires (commit `e9a57b6`).
-  - Port register skew of 67.8 ps on `u_sram_0/enable_q` and two others. Their leaves hang
-    far from their level-4 buffer.
-  - Slew on 16 data pins at SS and one capacitance miss. Most are at long-wire buffers that
-    the ECO's `repair_design` added on estimated wires, and at their loads.
-  - `levels`: `make views` ran the tile's finishing stage again by the flow's date rules,
-    although the tile's stage stamps were current. That rewrote the tile's GDS after the
-    tile's sign-off run, so the top's fourth run found no tile run for it and left the
-    tiles' power out of its power and IR figures. The cause in the date rules is not known
-    yet. The tile's sign-off run, started again on the rewritten GDS, says SIGNOFF PASS;
-    the top's sign-off has not run again since.
-- Flat timing has not been run on the fourth run's database.
+- Flat timing of both routed netlists (`make flat-timing`) finds the scan path from
+  `u_tile_12/drain_data[31]` through the tile's `scan_out[3]` to `u_network/op_y[415]/SI`
+  1.1 ps short of hold at FF. The top's timing with the tile's fast view, which is what
+  sign-off reads, gives it +12.4 ps. The ECO does not yet allow for that difference on
+  paths from the tiles.
+- Hold at FF (+1.2 ps from `rst_n`), clock slew at TT (59.997 ps against 60) and data slew
+  at SS (317.8 ps against 320) pass with little room. The ECO's session loads two corners
+  and takes the register nearest the mean at both as the port budgets' reference; sign-off
+  takes one for each corner, and read the `rst_n` endpoint 3.7 ps worse.
 - The locked planned sizes (44,000 cells for the tile and 20,000 for the top) are
   twice the requirements' estimates of 22,000 and 10,000; see `signoff/pending`.
