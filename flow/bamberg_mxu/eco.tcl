@@ -131,6 +131,11 @@ detailed_placement
 source $::env(TOP_SCRIPTS)/hold_cells.tcl
 insert_hold_cells eco_hold $hold_cell_margin
 detailed_placement
+# Endpoints fed by a tile take a delay cell below 20 ps of hold (tile_hold.tcl).
+source $::env(TOP_SCRIPTS)/tile_hold.tcl
+if {[insert_tile_hold_cells eco_tile_hold 20] > 0} {
+  detailed_placement
+}
 # New delay cells with loads more than 40 um away get a buffer for those loads (far_loads.tcl).
 source $::env(TOP_SCRIPTS)/far_loads.tcl
 if {[buffer_far_delay_cell_loads $masters 40 BUFx4_ASAP7_75t_R eco_far] > 0} {
