@@ -1,5 +1,5 @@
-Routed ECO for port skew, hold and slew; the top's first SIGNOFF PASS
-=====================================================================
+Routed ECO for port skew, hold and slew; the top's SIGNOFF PASS
+================================================================
 
 The top's routed database of the third build (flow of commit ``700f9b3``, detailed route
 on twelve threads) was kept. Only the ECO stage and the finishing stage ran again, each
@@ -164,3 +164,57 @@ Other checks on this database
   the tile's passing run for the tile's GDS.
 - The routed picture ``runs/bamberg_mxu_routed.png`` was drawn again from this database
   (``make top-pictures``). The placement pictures are unchanged.
+
+Paths from the tiles
+--------------------
+
+The flat-timing miss above comes from the tile's timing views. They give one
+clock-to-output arc for each tile port. For this path, the top's timing through them came
+out 13.5 ps more favourable than flat timing of both netlists. Commit ``085e75a`` adds ``tile_hold.tcl`` to the ECO.
+Each endpoint that a tile's output reaches with less than 20 ps of hold in the ECO's
+timing gets an ``HB4xp67`` in front of its pin, where its setup has 150 ps to spare. The
+ECO ran again on the same routed database, with everything else as in the third ECO run:
+
+- Delay cells went in front of ``u_network/op_y[415]`` SI (12.1 ps, from
+  ``u_tile_12/scan_out[3]``), ``op_y[5]`` SI (16.3 ps, ``u_tile_10``) and ``op_x[10]`` SI
+  (18.4 ps, ``u_tile_0``).
+- 597 nets changed, and were routed again incrementally with 0 violations left.
+- After the ECO, in its own timing: setup +23.5 ps, hold +4.3 ps, no slew or capacitance
+  miss.
+
+An eighth sign-off run was made on this database into a folder of its own (``signoff run
+signoff/bamberg_mxu.toml -j 13 --out build/signoff/bamberg_mxu_try``, not recorded). It
+says **SIGNOFF PASS** (30 passed). Flat timing on its netlists and SPEFs (``make
+flat-timing FLAT_OPTIONS=--require-met``, with ``FLAT_TOP`` pointing at that folder) says
+**every figure met**:
+
+- All 16 instances: worst setup +513.9 ps, worst hold +17.2 ps at FF and +89.5 ps at SS.
+- The whole design: setup +20.4 ps at SS; hold +25.6 ps at SS and +4.3 ps at FF
+  (``u_network/op_x[320]`` to ``u_sram_2/data_q[0]`` SI).
+- Clock insertion at SS: mean 496.7 ps over 50,143 registers (432.6 to 629.2), tiles' own
+  registers 469.1 to 530.0 ps.
+
+``make scan-shift-top`` on its netlists says **SCAN SHIFT PASS** (17 chains). Figures of
+the eighth run:
+
+- Setup: +25.8 ps at SS, +219.1 ps at TT, +301.7 ps at FF.
+- Hold: +25.6 ps at SS, +14.6 ps at TT, +1.4 ps at FF (``rst_n`` to
+  ``u_network/op_valid[1]``).
+- Port register skew: 58.9 ps at SS, 52.5 at TT, 55.1 at FF.
+- Clock slew: 59.855 ps at TT.
+- Data slew: worst 318.2 ps at SS. Capacitance: worst 19.4 fF.
+- Static drop: VDD 1.29%, VSS 1.56%.
+- Power: 184.6 mW.
+- Routing, LVS, DRC: 0 violations, 0 opens of 25,351 nets, 0 judged DRC markers.
+- Size: 24,231 placed cells.
+
+The run took about 30 minutes, 24 of them in DRC.
+
+The ninth sign-off run, at commit ``085e75a`` into the usual folder (``signoff run
+signoff/bamberg_mxu.toml -j 12 --record``), gave the eighth run's figures and says::
+
+    SIGNOFF PASS bamberg_mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+It wrote its figures to ``runs/signoff.csv``. After it, ``make views`` completed in one
+go with every stage current, and ``make top-check`` passed (SLVT 2,754 of 24,231 cells,
+11.4%). The routed picture was drawn again from this database.

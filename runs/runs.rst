@@ -272,3 +272,25 @@ does not give the figure.
      - -
      - -
      - ``2026-12-22-top-eco-signoff-pass.rst``
+   * - 2026-12-22
+     - ``bamberg_mxu``
+     - the same, with delay cells on paths from the tiles below 20 ps of hold
+     - GDS, eighth and ninth sign-off runs: **SIGNOFF PASS**
+     - +25.8
+     - 0
+     - +1.4 (FF)
+     - 0
+     - 0
+     - 3,877
+     - ``2026-12-22-top-eco-signoff-pass.rst``
+   * - 2026-12-22
+     - both
+     - flat timing of the eighth run
+     - GDS
+     - +20.4
+     - -
+     - +4.3 (FF)
+     - -
+     - -
+     - -
+     - ``2026-12-22-top-eco-signoff-pass.rst``

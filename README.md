@@ -14,19 +14,19 @@ rectangle less its northeast quarter.
 Both levels are signed off: `signoff` says SIGNOFF PASS on the tile (`mxu_tile`) and on
 the top (`bamberg_mxu`), each in a full run of both modes at every corner. The top passed
 after a routed ECO that moves the clocks of port registers near the skew limit and mends
-slew and hold (`runs/2026-12-22-top-eco-signoff-pass.rst`). Its hold at FF (+1.2 ps), clock
-slew (59.997 ps against 60) and data slew (317.8 ps against 320) pass with little room. The
-project's flat timing of both routed netlists still finds one scan path from a tile 1.1 ps
-short of hold at FF, which the top's own timing, read through the tile's views, gives
-+12.4 ps (see Open items). The RTL is frozen at commit `605299c`.
+slew and hold, with extra hold on paths from the tiles
+(`runs/2026-12-22-top-eco-signoff-pass.rst`). The project's flat timing of both routed
+netlists meets every figure. Hold at FF (+1.4 ps), clock slew (59.855 ps against 60) and
+data slew (318.2 ps against 320) pass with little room. The RTL is frozen at commit
+`605299c`.
 
 ## Targets and results
 
 The tile's figures come from its build with the flow of commit `ac4f22e` and its sign-off
 runs, which gave the same figures each time. The top's figures come from its build with the
-flow of commit `700f9b3` (placement to detailed route) and the routed ECO and finishing stage
-of commit `cd35772`, signed off at commit `186fd6a` (the seventh run), unless a row names
-another run. Each run is recorded in `runs/`.
+flow of commit `700f9b3` (placement to detailed route), then the routed ECO and finishing
+stage of commit `085e75a`, and its sign-off run at that commit (the ninth), unless a row
+names another run. Each run is recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -40,22 +40,22 @@ another run. Each run is recorded in `runs/`.
 | tile static IR drop | 1% of the 3% budget | 0.24% | same |
 | tile DRC, LVS, routing, slew | clean | clean | same |
 | tile utilization | 58% | 58.0% at the floorplan, 62.4% routed | `runs/2026-12-21-tile-route.rst`, top check |
-| top sign-off | SIGNOFF PASS | **PASS**, 29 checks (seventh run) | `runs/2026-12-22-top-eco-signoff-pass.rst` |
-| top setup, routed | met at SS with 5% OCV | met: +28.5 ps at SS, +220.0 ps at TT, +301.9 ps at FF | same |
-| top hold, routed | met at SS and FF | met: +25.6 ps at SS, +14.6 ps at TT, +1.2 ps at FF | same |
-| top pin slew, capacitance | at most 320 ps, Liberty's | met: worst 317.8 ps at SS, 19.4 fF | same |
-| top clock port skew, clock slew | at most 62.5 ps, 60 ps | met: 59.0 ps at SS, 52.6 at TT, 55.3 at FF; clock slew 59.997 ps at TT | same |
+| top sign-off | SIGNOFF PASS | **PASS**, 29 checks passed (ninth run) | `runs/2026-12-22-top-eco-signoff-pass.rst` |
+| top setup, routed | met at SS with 5% OCV | met: +25.8 ps at SS, +219.1 ps at TT, +301.7 ps at FF | same |
+| top hold, routed | met at SS and FF | met: +25.6 ps at SS, +14.6 ps at TT, +1.4 ps at FF | same |
+| top pin slew, capacitance | at most 320 ps, Liberty's | met: worst 318.2 ps at SS, 19.4 fF | same |
+| top clock port skew, clock slew | at most 62.5 ps, 60 ps | met: 58.9 ps at SS, 52.5 at TT, 55.1 at FF; clock slew 59.855 ps at TT | same |
 | top static IR drop | 2% of the 3% budget | met: VDD 1.29%, VSS 1.56% with the tiles' power counted (184.6 mW) | same |
 | top detailed route, LVS, gate-level bench | clean, pass | clean, pass; gatesim 20 of 20 | same |
 | top DRC | clean | clean (0 judged markers) | same |
-| flat timing, 16 instances | operand and drain paths met | met at SS and FF; worst setup +513.9 ps, worst hold +17.0 ps at FF | same |
-| flat timing, whole design | met | **missed**: setup +20.2 ps, hold +25.6 ps at SS, but -1.1 ps at FF on the scan path `u_tile_12/scan_out[3]` to `u_network/op_y[415]/SI` | same |
+| flat timing, 16 instances | operand and drain paths met | met at SS and FF; worst setup +513.9 ps, worst hold +17.2 ps at FF | same |
+| flat timing, whole design | met | met: setup +20.4 ps, hold +25.6 ps at SS and +4.3 ps at FF | same |
 | scan shift, routed netlists | every chain shifts | 17 of 17 chains, both levels, on the signed-off netlists | same |
 | SLVT share | at most 28% of all cells | 11.4% of the top's routed cells, 0% in the tile, 0.6% over all | `flow/scripts/check_top.py` |
 | channels between tiles | at most 12 um | 10.0 um (20 channels) | `flow/scripts/check_top.py` |
 | pin sides, macro orientation, notch, routing layers | as the requirements give | met on the routed top | `flow/scripts/check_top.py` |
 | tile size | about 22,000 cells | 24,880 at synthesis, 26,726 routed | `runs/2026-12-21-trial-synthesis.rst` |
-| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 24,228 routed | `runs/2026-12-22-top-eco-signoff-pass.rst` |
+| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 24,231 routed | `runs/2026-12-22-top-eco-signoff-pass.rst` |
 
 ## Using the repository
 
@@ -79,7 +79,7 @@ Other targets:
 | `make views` | writes the hand-off views of both levels into `build/views` (GDS, LEF, Liberty at SS, FF and TT, routed netlist, SPEF, SDC of both modes, checksums) |
 | `make own-checks` | four-state reset check, tile and top floorplan checks, scan shift through every chain on the routed netlists, flat timing |
 | `make flat-timing` | flat timing of both levels in sta from the sign-off runs' netlists and SPEFs, per-instance operand and drain slack |
-| `make tile-final`, `make top-final` | the flows into `build/`; the top's routed ECO (`top-eco`) mends clock-net slew, data slew, hold and setup misses on the extracted wires and routes the changed nets again (`TOP_ECO=0` skips it) |
+| `make tile-final`, `make top-final` | the flows into `build/`; the top's routed ECO (`top-eco`) mends clock-net slew, port register skew, data slew, hold (with more margin on paths from the tiles) and setup misses on the extracted wires and routes the changed nets again (`TOP_ECO=0` skips it) |
 | `make cases` | regenerates the testbench data in `tests/cases/` from the model |
 
 The flows judge their stages by the content of their inputs
@@ -89,8 +89,7 @@ stages after it, and results whose inputs are unchanged are kept, whatever the f
 dates. A stage that its stamps record as current is not handed to ORFS at all, whose own
 date rules once ran the tile's finishing stage again and rewrote its signed-off GDS. `make
 views` completed in one go on the signed-off top. `make signoff` has not run in one go; its
-steps ran one by one for the figures above, and its last step, flat timing with
-`--require-met`, fails on the hold miss listed under Open items.
+steps ran one by one for the figures above.
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 counts), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
@@ -113,14 +112,13 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
 
 ## Open items
 
-- Flat timing of both routed netlists (`make flat-timing`) finds the scan path from
-  `u_tile_12/drain_data[31]` through the tile's `scan_out[3]` to `u_network/op_y[415]/SI`
-  1.1 ps short of hold at FF. The top's timing with the tile's fast view, which is what
-  sign-off reads, gives it +12.4 ps. The ECO does not yet allow for that difference on
-  paths from the tiles.
-- Hold at FF (+1.2 ps from `rst_n`), clock slew at TT (59.997 ps against 60) and data slew
-  at SS (317.8 ps against 320) pass with little room. The ECO's session loads two corners
+- `make signoff` has not run in one go from a clean checkout; its steps ran one by one.
+- Hold at FF (+1.4 ps from `rst_n`), clock slew at TT (59.855 ps against 60) and data slew
+  at SS (318.2 ps against 320) pass with little room. The ECO's session loads two corners
   and takes the register nearest the mean at both as the port budgets' reference; sign-off
-  takes one for each corner, and read the `rst_n` endpoint 3.7 ps worse.
+  takes one for each corner, and read the `rst_n` endpoint about 3.7 ps worse.
+- The tile's timing views gave a scan path from `u_tile_12` 13.5 ps more hold than flat
+  timing did. The ECO now gives paths from the tiles 20 ps of hold in the top's timing,
+  a margin read from that one path.
 - The locked planned sizes (44,000 cells for the tile and 20,000 for the top) are
   twice the requirements' estimates of 22,000 and 10,000; see `signoff/pending`.
