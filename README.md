@@ -69,7 +69,7 @@ both levels, the tile's flow through placement with the floorplan, supply and sc
 its outline, pin, macro and channel check (`flow/scripts/check_top.py`), the four-state
 reset simulation, the scan shift simulation of the placed tile, the top's synthesis, and
 `signoff run --early` at both levels. It took 7.9 minutes on a clean clone with an
-empty HOME at commit `186fd6a`.
+empty HOME at commit `611aaed`.
 
 Other targets:
 
