@@ -294,3 +294,14 @@ does not give the figure.
      - -
      - -
      - ``2026-12-22-top-eco-signoff-pass.rst``
+   * - 2026-12-23
+     - both
+     - tile views against flat timing (``make view-margin``), FAIL at SS
+     - GDS
+     - -
+     - -
+     - views read 12.6 to 15.1 more (FF), 22.3 to 29.0 more (SS)
+     - -
+     - -
+     - -
+     - ``2026-12-23-view-margin.rst``

@@ -21,3 +21,23 @@ flat-timing:
 	    --tile-spef-ff $(FLAT_TILE)/parasitics/FF.spef \
 	    --sdc $(FLAT_ROOT)/constraints/bamberg_mxu.func.sdc \
 	    --out $(FLAT_OUT) $(FLAT_OPTIONS)
+
+# TILE VIEW MARGIN
+# Hold of the top registers fed by a tile, timed with the tile's view and flat, against the ECO's margin.
+VIEW_MARGIN_OUT ?= $(FLAT_ROOT)/build/flat/view_margin
+VIEW_MARGIN_OPTIONS ?=
+TILE_VIEW_LIBS ?= $(FLAT_ROOT)/build/mxu_tile/results/asap7/mxu_tile/base
+
+.PHONY: view-margin
+
+view-margin:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(FLAT_ROOT)/scripts/view_margin.py \
+	    --top-netlist $(FLAT_TOP)/layout/final.v \
+	    --top-spef-ss $(FLAT_TOP)/parasitics/SS.spef \
+	    --top-spef-ff $(FLAT_TOP)/parasitics/FF.spef \
+	    --tile-netlist $(FLAT_TILE)/layout/final.v \
+	    --tile-spef-ss $(FLAT_TILE)/parasitics/SS.spef \
+	    --tile-spef-ff $(FLAT_TILE)/parasitics/FF.spef \
+	    --tile-lib-ss $(TILE_VIEW_LIBS)/mxu_tile_slow.lib \
+	    --tile-lib-ff $(TILE_VIEW_LIBS)/mxu_tile_fast.lib \
+	    --out $(VIEW_MARGIN_OUT) $(VIEW_MARGIN_OPTIONS)

@@ -79,6 +79,7 @@ Other targets:
 | `make views` | writes the hand-off views of both levels into `build/views` (GDS, LEF, Liberty at SS, FF and TT, routed netlist, SPEF, SDC of both modes, checksums) |
 | `make own-checks` | four-state reset check, tile and top floorplan checks, scan shift through every chain on the routed netlists, flat timing |
 | `make flat-timing` | flat timing of both levels in sta from the sign-off runs' netlists and SPEFs, per-instance operand and drain slack |
+| `make view-margin` | hold of every top register fed by a tile, timed with the tile's views and flat at SS and FF, against the ECO's 20 ps margin |
 | `make tile-final`, `make top-final` | the flows into `build/`; the top's routed ECO (`top-eco`) mends clock-net slew, port register skew, data slew, hold (with more margin on paths from the tiles) and setup misses on the extracted wires and routes the changed nets again (`TOP_ECO=0` skips it) |
 | `make cases` | regenerates the testbench data in `tests/cases/` from the model |
 
@@ -117,8 +118,13 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
   at SS (318.2 ps against 320) pass with little room. The ECO's session loads two corners
   and takes the register nearest the mean at both as the port budgets' reference; sign-off
   takes one for each corner, and read the `rst_n` endpoint about 3.7 ps worse.
-- The tile's timing views gave a scan path from `u_tile_12` 13.5 ps more hold than flat
-  timing did. The ECO now gives paths from the tiles 20 ps of hold in the top's timing,
-  a margin read from that one path.
+- `make view-margin` fails at SS. The ECO gives endpoints fed by a tile 20 ps of hold in
+  the top's timing, since the tile's views read more hold on those paths than flat timing
+  does. Measured on all 144 such endpoints of the signed-off netlists, the views read
+  12.6 to 15.1 ps more at FF, inside the margin, and 22.3 to 29.0 ps more at SS, beyond
+  it. No path misses: flat hold on those endpoints is at least +41.2 ps at SS, and flat
+  timing, which `make signoff` requires to be met, stands behind both corners. The
+  view's clock-to-output arc appears to carry no OCV derate
+  (`runs/2026-12-23-view-margin.rst`).
 - The locked planned sizes (44,000 cells for the tile and 20,000 for the top) are
   twice the requirements' estimates of 22,000 and 10,000; see `signoff/pending`.
