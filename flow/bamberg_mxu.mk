@@ -32,16 +32,20 @@ TOP_STAGE = $(TOP_STAMPS) sync && \
 top-synth:
 	$(call TOP_STAGE,synth,$(TOP_RESULTS)/1_2_yosys.v)
 
-top-floorplan: $(TOP_TILE_LEF)
+# Each stage target asks for the one before it, so that every stage is handed to the flow on its own
+# with its own thread count. Asked for the routed database alone, the flow would build every earlier
+# stage in the same call, on the router's twelve threads, and the placement would then differ from a
+# build made stage by stage on four.
+top-floorplan: top-synth $(TOP_TILE_LEF)
 	$(call TOP_STAGE,floorplan,floorplan)
 
-top-place: $(TOP_TILE_LEF)
+top-place: top-floorplan
 	$(call TOP_STAGE,place,place)
 
-top-cts: $(TOP_TILE_LEF)
+top-cts: top-place
 	$(call TOP_STAGE,cts,cts)
 
-top-grt: $(TOP_TILE_LEF)
+top-grt: top-cts
 	$(call TOP_STAGE,grt,grt)
 
 # Detailed routing runs on twelve threads, the other stages on four. Both counts are fixed, because
@@ -49,7 +53,7 @@ top-grt: $(TOP_TILE_LEF)
 # first two iterations took 85 minutes.
 TOP_ROUTE_CORES = 12
 
-top-route: $(TOP_TILE_LEF)
+top-route: top-grt
 	$(call TOP_STAGE,route,NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_RESULTS)/5_3_fillcell.odb)
 
 # ROUTED ECO
