@@ -56,17 +56,28 @@ One path read both ways at FF, ``u_tile_4/drain_data[2]`` to
 - The arrival at the tile's clock pin is 215.1 ps with the view and 210.2 ps flat. The
   view's clock pin (9.38 fF) loads the top's last clock buffer more than the flat
   tile's root buffer does (19.8 against 16.1 ps in that buffer).
-- The view's clock-to-output arc is 168.7 ps. Flat, the same stretch (tile clock tree,
-  flop, output buffer) is 157.3 ps early and 183.2 ps late. The view's figure lies
-  between them, near the delay without derates, which suggests that the view's arc
-  carries neither the early derate of 0.95 nor the late one of 1.05.
+- The view's clock-to-output arc is 168.7 ps early and 185.6 ps late at the top. Flat,
+  the same stretch (tile clock tree, flop, inverter, output buffer) is 157.3 ps early and
+  183.2 ps late. The top's derates do reach the view's arc: the ratio of its late to early
+  figure is 1.100, that of 1.05 to 0.95, and a further early derate of 0.90 on the tile
+  instances (a scratch session) took the arc from 168.7 to 159.8 ps. Before derates the
+  view's figure is thus about 177 ps, near the flat tile's late path (183.2 / 1.05 =
+  174.5 ps) and above its early path (157.3 / 0.95 = 165.6 ps).
+- The view does not carry the top's or the tile's derates of its own: written again in a
+  scratch session with ``unset_timing_derate`` after the tile's SDC, the fast view was
+  byte for byte the one written with them (and the view written with them was byte for
+  byte the signed-off one).
 
-These two parts (4.9 and 11.4 ps) are about the 15.1 ps of this endpoint at FF. The
-excess at SS is about twice as large, as is the tile's clock to output there (about
-290 ps in the slow view). If the late derate is missing too, the views also read setup
-on these paths optimistic by a like amount; that was not measured here, and flat timing
-gives the tile boundary at least +513.9 ps of setup.
+So the view has one delay table for each output, which follows the tile's late path, and
+the top's hold check uses that table for the early path too. The difference between the
+tile's early and late paths (about 9 ps at FF here, more at SS where the tile's clock to
+output is about 290 ps) and the extra load of the view's clock pin (about 4.9 ps) make
+up most of the excess. Setup on these paths is not affected in the same way, since the late
+path is the one the view follows.
 
-Not done: the views were not rewritten and the top was not rebuilt with a margin of
-30 ps at SS, since no path misses and flat timing stands behind both corners. The
-miss stays listed in the README.
+A fix for a later build: an early derate on the ``mxu_tile`` instances in the top's
+constraints, sized from these figures, or views with a separate early table. Either
+changes the top's timing and needs the top built and signed off again.
+
+Not done: neither fix was made and the top was not rebuilt, since no path misses and
+flat timing stands behind both corners. The miss stays listed in the README.

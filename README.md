@@ -123,8 +123,8 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
   does. Measured on all 144 such endpoints of the signed-off netlists, the views read
   12.6 to 15.1 ps more at FF, inside the margin, and 22.3 to 29.0 ps more at SS, beyond
   it. No path misses: flat hold on those endpoints is at least +41.2 ps at SS, and flat
-  timing, which `make signoff` requires to be met, stands behind both corners. The
-  view's clock-to-output arc appears to carry no OCV derate
-  (`runs/2026-12-23-view-margin.rst`).
+  timing, which `make signoff` requires to be met, stands behind both corners. The view
+  has one delay table for each output, which follows the tile's late path, and the top's
+  hold check uses it for the early path too (`runs/2026-12-23-view-margin.rst`).
 - The locked planned sizes (44,000 cells for the tile and 20,000 for the top) are
   twice the requirements' estimates of 22,000 and 10,000; see `signoff/pending`.
