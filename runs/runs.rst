@@ -305,3 +305,14 @@ does not give the figure.
      - -
      - -
      - ``2026-12-23-view-margin.rst``
+   * - 2026-12-23
+     - both
+     - ``make signoff`` from a clean checkout of ``ba988ec``, SIGNOFF PASS at both levels, layouts unchanged
+     - GDS
+     - +25.8
+     - -
+     - +1.4 (FF)
+     - -
+     - 0
+     - 3,877
+     - ``2026-12-23-clean-signoff.rst``

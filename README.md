@@ -26,7 +26,8 @@ The tile's figures come from its build with the flow of commit `ac4f22e` and its
 runs, which gave the same figures each time. The top's figures come from its build with the
 flow of commit `700f9b3` (placement to detailed route), then the routed ECO and finishing
 stage of commit `085e75a`, and its sign-off run at that commit (the ninth), unless a row
-names another run. Each run is recorded in `runs/`.
+names another run. `make signoff` from a clean checkout of commit `ba988ec` rebuilt both
+layouts unchanged and gave the same figures. Each run is recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -89,8 +90,10 @@ stage whose scripts, settings or tile views changed loses its results and those 
 stages after it, and results whose inputs are unchanged are kept, whatever the files'
 dates. A stage that its stamps record as current is not handed to ORFS at all, whose own
 date rules once ran the tile's finishing stage again and rewrote its signed-off GDS. `make
-views` completed in one go on the signed-off top. `make signoff` has not run in one go; its
-steps ran one by one for the figures above.
+views` completed in one go on the signed-off top. `make signoff` ran in one go on a fresh
+clone of commit `ba988ec` with no build folder: 204.6 minutes, both levels SIGNOFF PASS,
+every own check passed, and both GDS files, netlists and SPEFs came out the same as the
+signed-off ones, dates aside (`runs/2026-12-23-clean-signoff.rst`).
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 counts), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
@@ -113,14 +116,13 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
 
 ## Open items
 
-- `make signoff` has not run in one go from a clean checkout; its steps ran one by one.
 - Hold at FF (+1.4 ps from `rst_n`), clock slew at TT (59.855 ps against 60) and data slew
   at SS (318.2 ps against 320) pass with little room. The ECO's session loads two corners
   and takes the register nearest the mean at both as the port budgets' reference; sign-off
   takes one for each corner, and read the `rst_n` endpoint about 3.7 ps worse.
 - `make view-margin` fails at SS. The ECO gives endpoints fed by a tile 20 ps of hold in
   the top's timing, since the tile's views read more hold on those paths than flat timing
-  does. Measured on all 144 such endpoints of the signed-off netlists, the views read
+  does. On the 144 such endpoints that both ways of timing share, the views read
   12.6 to 15.1 ps more at FF, inside the margin, and 22.3 to 29.0 ps more at SS, beyond
   it. No path misses: flat hold on those endpoints is at least +41.2 ps at SS, and flat
   timing, which `make signoff` requires to be met, stands behind both corners. The view
