@@ -97,7 +97,10 @@ runs are named as in the testbench, and scripts by their check.
        tile's mean insertion delay, with a leaf buffer for each tile pin.
      - flat timing at the top's global route (runs/2026-12-21-flat-timing-grt.rst): tile
        pins within 7.6 ps of their aim, tile boundary hold +28.1 ps at FF or more; flat
-       timing on the routed top is not run yet
+       timing on the routed top (runs/2026-12-23-clean-signoff.rst, the same figures as
+       the ninth sign-off run): mean register clock arrival 492.5 ps in the top and
+       497.1 ps in the tiles at SS, 323.2 and 327.4 ps at FF; tile boundary hold +17.2 ps
+       at FF or more
    * - R12
      - 20 elements per tile need 160-bit rows, more than the buffers, beats and SRAMs
        provide.

@@ -112,6 +112,17 @@ Hand-off views
 The per-instance report gives the setup slack of the operand and drain paths for each of
 the 16 tile instances, timed flat across the hierarchy.
 
+Each Liberty view is written from the routed layout, one corner per session, by
+OpenROAD's ``write_timing_model``. It holds one delay table for each output arc, which
+follows the late path inside the block, and hold checks read that table for the early
+path too, so hold on paths launched inside the block reads optimistic with these views.
+For the tile's view this was measured against flat timing on the 144 top registers that
+tile outputs feed: the view read 12.6 to 15.1 ps more hold at FF and 22.3 to 29.0 ps more
+at SS (``make view-margin``, runs/2026-12-23-view-margin.rst). The top's own build allows
+20 ps for it, which covers FF only; flat timing meets hold at both corners. The block's
+view is written the same way and was not measured: time hold on the block's outputs with
+margin for this, or flat with the netlists and SPEFs.
+
 Scan
 ====
 
