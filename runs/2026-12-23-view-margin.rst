@@ -76,8 +76,19 @@ up most of the excess. Setup on these paths is not affected in the same way, sin
 path is the one the view follows.
 
 A fix for a later build: an early derate on the ``mxu_tile`` instances in the top's
-constraints, sized from these figures, or views with a separate early table. Either
-changes the top's timing and needs the top built and signed off again.
+constraints, or views with a separate early table. Either changes the top's timing and
+needs the top built and signed off again. To size the first, the script ran once more
+from a scratch copy that adds ``set_timing_derate -early 0.90 -cell_delay`` on the 16
+tile instances in the sessions with views (in place of the SDC's 0.95 for them):
+
+::
+
+    SS: 144 endpoints (96 found one way only); excess min 4.5, median 11.3, max 15.0; worst flat slack 41.2
+    FF: 144 endpoints (96 found one way only); excess min 3.5, median 5.4, max 6.6; worst flat slack 7.3
+    view_margin: PASS
+
+With that derate the views stay optimistic by at most 6.6 ps at FF and 15.0 ps at SS,
+both inside the ECO's 20 ps.
 
 Not done: neither fix was made and the top was not rebuilt, since no path misses and
 flat timing stands behind both corners. The miss stays listed in the README.
