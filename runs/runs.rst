@@ -316,3 +316,14 @@ does not give the figure.
      - 0
      - 3,877
      - ``2026-12-23-clean-signoff.rst``
+   * - 2026-12-23
+     - ``bamberg_mxu``
+     - early derate of 0.90 on the tile's view, top rebuilt (branch ``tile-early-derate``); ECO route on a second attempt after DRT-1231
+     - GDS, tenth sign-off run: **SIGNOFF FAIL** (hold at FF, port skew)
+     - +16.6
+     - -
+     - -3.8 (FF)
+     - -
+     - 0
+     - 3,850
+     - ``2026-12-23-tile-early-derate.rst``

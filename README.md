@@ -127,6 +127,18 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
   it. No path misses: flat hold on those endpoints is at least +41.2 ps at SS, and flat
   timing, which `make signoff` requires to be met, stands behind both corners. The view
   has one delay table for each output, which follows the tile's late path, and the top's
-  hold check uses it for the early path too (`runs/2026-12-23-view-margin.rst`).
+  hold check uses it for the early path too (`runs/2026-12-23-view-margin.rst`). An early
+  derate of 0.90 on the view in the top's constraints brings the excess to at most 6.8 ps
+  at FF and 15.0 ps at SS on the signed-off netlists. The top built again with it (branch
+  `tile-early-derate`, tenth sign-off run) failed sign-off: hold at FF -3.8 ps on four
+  SRAM data registers, and port skew 71.5 ps at SS on `u_sram_1/enable_q`. Neither miss
+  is on a path from a tile. So main keeps the ninth run's constraints
+  (`runs/2026-12-23-tile-early-derate.rst`).
+- The routed ECO's incremental route can stop with the router's DRT-1231 (a pin without an
+  access point in a router window). That happened once, in the build on the branch above,
+  on an unchanged net. Main's ECO routes in one session and has no second attempt. The
+  branch routes in sessions of its own and routes that pin's net again from its guide.
+  The branch's version ran once, in that build: its second attempt routed with 0
+  violations.
 - The locked planned sizes (44,000 cells for the tile and 20,000 for the top) are
   twice the requirements' estimates of 22,000 and 10,000; see `signoff/pending`.
