@@ -104,7 +104,12 @@ The items that failed:
   one. The global route's delay cells had left its hold at 7.7 ps because its setup had
   less than 150 ps.
 
-Where sign-off and the ECO differ on ``u_sram_1/enable_q`` was not traced. Everything
+A scratch ``sta`` session on the tenth run's netlist and SPEF at SS puts that register's
+clock at 603.1 ps. Between the output of ``clkbuf_4_0_0_clk_regs`` and its leaf buffer,
+the clock passes ``eco_clock_014115``, the buffer that the ECO's clock-net slew repair
+hung 9 sinks on, and that stage takes 105.4 ps. The ninth run's ECO put such a buffer at
+the same place (``eco_clock_014373``). Why the ECO read this register inside the limit
+and sign-off did not was not traced further. Everything
 else passed: setup +16.6 ps at SS, clock slew 54.5 ps at TT (ninth run 59.855), data slew
 291.8 ps at SS (ninth 318.2), DRC, LVS, routing, IR, power and levels. The ``sdc`` check
 passed with the new derate (21 of 21 items). ``make top-check`` passed on this layout.
