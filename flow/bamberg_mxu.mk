@@ -62,10 +62,24 @@ top-route: top-grt
 # finishing stage reads. Its wires are extracted in a session of their own first (eco_extract.tcl),
 # since extract_parasitics drops the router's patches from the database it runs on. Setup is mended by
 # threshold swaps, which change no wire; nets that repair changes are routed again incrementally, and
-# only if that leaves violations is every signal net routed again from its guide (see eco.tcl).
+# only if that leaves violations is every signal net routed again from its guide (see eco.tcl and
+# eco_route.tcl).
 # TOP_ECO=0 skips it and keeps the router's database.
 TOP_ECO ?= 1
 TOP_ECO_DONE = $(TOP_RESULTS)/5_4_eco.done
+
+# The ECO's routing runs in sessions of its own (eco_route.tcl), up to four: an attempt that stops at a
+# pin without an access point lists that pin's net in 5_4_eco_reroute.txt and fails, and the next one
+# starts from the same database with that net's wire removed too. Any other failure ends the ECO.
+TOP_ECO_REROUTE = $(TOP_RESULTS)/5_4_eco_reroute.txt
+TOP_ECO_ROUTE = rm -f $(TOP_ECO_REROUTE) && touch $(TOP_ECO_REROUTE) && \
+	for attempt in 1 2 3 4; do \
+	    listed=$$(wc -l < $(TOP_ECO_REROUTE)); \
+	    if $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco_route.tcl \
+	        RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then routed=1; break; fi; \
+	    if [ $$(wc -l < $(TOP_ECO_REROUTE)) -le $$listed ]; then break; fi; \
+	    echo "ECO route attempt $$attempt stopped at a pin without an access point; trying again."; \
+	done && [ "$$routed" = 1 ]
 
 top-eco: top-route
 	$(TOP_STAMPS) sync
@@ -74,7 +88,8 @@ top-eco: top-route
 	    $(TOP_FLOW) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc && \
 	    if [ "$(TOP_ECO)" = 1 ]; then \
 	        $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	        $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	        $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	        $(TOP_ECO_ROUTE); \
 	    fi && \
 	    echo "TOP_ECO=$(TOP_ECO)" > $(TOP_ECO_DONE) && $(TOP_STAMPS) record; \
 	fi

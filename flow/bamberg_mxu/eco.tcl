@@ -5,17 +5,8 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
 # PARASITICS
-# The routed wires were extracted in a session of their own (eco_extract.tcl), so that this database
-# keeps the router's patches. The SPEF is read for both corners; new nets get estimates from their
-# global routes.
-proc read_parasitics {spef} {
-  if {![file readable $spef]} {
-    utl::error FLW 351 "The ECO's SPEF $spef is missing."
-  }
-  foreach scene [get_scenes *] {
-    read_spef -corner $scene $spef
-  }
-}
+# The routed wires were extracted in a session of their own (eco_extract.tcl); see eco_common.tcl.
+source $::env(TOP_SCRIPTS)/eco_common.tcl
 read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
 
 # PORT BUDGETS
@@ -26,11 +17,6 @@ read_parasitics $::env(RESULTS_DIR)/5_4_eco_before.spef
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
-proc report_state {label} {
-  utl::report "$label: setup [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
-    hold [format %.1f [sta::time_sta_ui [sta::worst_slack_cmd min]]] ps,\
-    slew violations [sta::max_slew_violation_count], capacitance violations [sta::max_capacitance_violation_count]"
-}
 report_state "Before the ECO"
 
 # NET SNAPSHOT
@@ -163,82 +149,24 @@ dict for {name members} $after {
 }
 utl::report "Nets whose pins changed: $changed"
 
-# ROUTING
-# Only the changed nets lose their wires, and the router works around the rest, as the flow's own
-# route does after antenna repair. On the routed tile, 36 new buffers routed so in 13 minutes on four
-# threads with no violation left (the tile's whole route takes 51 minutes on eight). Should the
-# incremental route leave violations, every signal net is routed again from its guide.
-# A note on an earlier version: the ECO then ran extract_parasitics in this session before routing, and
-# the router then routed every net again over its old wires (509,000 violations after the first
-# iteration); the extraction now runs in a session of its own.
-proc route_args {report} {
-  set args [list -output_drc $report -verbose 1]
-  append_env_var args dbProcessNode -db_process_node 1
-  append_env_var args OR_SEED -or_seed 1
-  append_env_var args OR_K -or_k 1
-  append_env_var args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-  append_env_var args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-  append_env_var args DISABLE_VIA_GEN -disable_via_gen 0
-  append_env_var args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-  return $args
-}
-
-# The router's report lists each violation it leaves; a missing report counts as a failure.
-proc route_violations {report} {
-  if {![file readable $report]} {
-    utl::error FLW 352 "The router wrote no report $report."
+# WIRES OF THE CHANGED NETS
+# Only the changed nets lose their wires; the router works around the rest (eco_route.tcl).
+set destroyed 0
+dict for {name members} $after {
+  if {[dict exists $before $name] && [dict get $before $name] eq $members} {
+    continue
   }
-  set channel [open $report]
-  set count [regexp -all -line {^\s*violation type:} [read $channel]]
-  close $channel
-  return $count
-}
-
-if {$changed > 0} {
-  set destroyed 0
-  dict for {name members} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $members} {
-      continue
-    }
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  utl::report "Changed nets whose wires were removed: $destroyed"
-  set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  detailed_route {*}[route_args $report]
-  set left [route_violations $report]
-  utl::report "Violations after the incremental route: $left"
-  if {$left > 0} {
-    set destroyed 0
-    foreach net [$block getNets] {
-      if {[$net getSigType] in {POWER GROUND}} {
-        continue
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr destroyed
-      }
-    }
-    utl::report "Signal nets routed again from their guides: $destroyed"
-    detailed_route {*}[route_args $report]
-    utl::report "Violations after the full route: [route_violations $report]"
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
 }
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+utl::report "Changed nets whose wires were removed: $destroyed"
 
-# The database is written before the extraction, because extract_parasitics drops the router's
-# patches: written after it, the top lost 12,699 M2 minimum-area patches, which sign-off's routing
-# check reported.
-write_db $::env(RESULTS_DIR)/5_route.odb
-
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_parasitics $::env(RESULTS_DIR)/5_4_eco_after.spef
-report_state "After the ECO"
-report_checks -path_delay min -group_path_count 10 -format end
-report_checks -path_delay max -group_path_count 10 -format end
+# The routing runs in a session of its own on this database (eco_route.tcl), so that an attempt that
+# stops can be made again from the same start.
+set channel [open $::env(RESULTS_DIR)/5_4_eco_changed.txt w]
+puts $channel $changed
+close $channel
+write_db $::env(RESULTS_DIR)/5_4_eco_placed.odb
