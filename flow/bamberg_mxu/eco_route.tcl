@@ -78,7 +78,7 @@ proc route_violations {report} {
 # One call of the router. A stop on a pin without an access point adds that pin's net to the list and
 # fails the session; any other error fails it as it is.
 proc route_eco {report reroute_file} {
-  if {![catch {tee -variable output {detailed_route {*}[route_args $report]}} message]} {
+  if {![catch {tee -variable output [list detailed_route {*}[route_args $report]]} message]} {
     return
   }
   if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
