@@ -26,7 +26,7 @@ TOP_STAGE = $(TOP_STAMPS) sync && \
     if $(TOP_STAMPS) current $(1); then echo "The top's $(1) stage is current."; \
     else $(TOP_FLOW) $(2) && $(TOP_STAMPS) record; fi
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-check top-floorplan-early top-check-early top-timing top-pictures top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-trim top-final top-views top-check top-floorplan-early top-check-early top-timing top-pictures top-clean
 
 # Synthesis stops at the netlist, because the database needs the tile's abstract.
 top-synth:
@@ -90,11 +90,28 @@ top-eco: top-route
 	        $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
 	        $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
 	        $(TOP_ECO_ROUTE); \
+	    else cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_routed.odb; \
 	    fi && \
 	    echo "TOP_ECO=$(TOP_ECO)" > $(TOP_ECO_DONE) && $(TOP_STAMPS) record; \
 	fi
 
-top-final: top-eco
+# THRESHOLD TRIM
+# The ECO's repairs are judged before its route, so the routed database is read once more with its own
+# extraction, and port register skew, hold and setup are mended by threshold swaps alone, which change
+# no wire (eco_trim.tcl). It writes the routed database that the finishing stage reads; with
+# TOP_ECO=0 that is the router's own.
+top-trim: top-eco
+	$(TOP_STAMPS) sync
+	if ! $(TOP_STAMPS) current trim; then \
+	    rm -f $(TOP_RESULTS)/5_route.odb && \
+	    if [ "$(TOP_ECO)" = 1 ]; then \
+	        $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco_trim.tcl RUN_LOG_NAME_STEM=5_5_trim; \
+	    else cp $(TOP_RESULTS)/5_4_eco_routed.odb $(TOP_RESULTS)/5_route.odb; \
+	    fi && \
+	    test -s $(TOP_RESULTS)/5_route.odb && $(TOP_STAMPS) record; \
+	fi
+
+top-final: top-trim
 	$(call TOP_STAGE,final,finish)
 
 # HAND-OFF VIEWS

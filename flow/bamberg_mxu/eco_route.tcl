@@ -128,8 +128,8 @@ check_placement
 
 # The database is written before the extraction, because extract_parasitics drops the router's
 # patches: written after it, the top lost 12,699 M2 minimum-area patches, which sign-off's routing
-# check reported.
-write_db $::env(RESULTS_DIR)/5_route.odb
+# check reported. The threshold trim (eco_trim.tcl) reads it with this extraction.
+write_db $::env(RESULTS_DIR)/5_4_eco_routed.odb
 
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
