@@ -4,11 +4,7 @@
 # 95 um away, beside the SRAM pin channel: their inputs saw 455 to 473 ps of slew at SS (at most 320),
 # and the SRAM enable registers behind them arrived 139 ps after the registers' mean (at most 62.5 for
 # registers on port paths). Each inner tree net whose buffer sinks see more than the limit gets one
-# more buffer, of its driver's master, and that buffer drives them. It stands halfway between the
-# driver and the centroid of those sinks, so that the long wire is split in two: placed at the
-# centroid in the tenth routed top, eco_clock_014115 stood 95 um from its driver, its input saw 129 ps
-# of slew at SS, and its stage took 105 ps, which put an SRAM enable register 71.5 ps after the
-# registers' mean (at most 62.5), where the ECO had read at most 55.3 ps.
+# more buffer, of its driver's master, at the centroid of those sinks, and that buffer drives them.
 # Returns the number of buffers added.
 proc repair_clock_sink_slew {limit prefix} {
   set block [ord::get_db_block]
@@ -50,9 +46,8 @@ proc repair_clock_sink_slew {limit prefix} {
       continue
     }
     set dbu [$block getDbUnitsPerMicron]
-    lassign [$driver getLocation] driver_x driver_y
-    set x [expr {($driver_x + $sum_x / double([llength $pins])) / 2.0 / $dbu}]
-    set y [expr {($driver_y + $sum_y / double([llength $pins])) / 2.0 / $dbu}]
+    set x [expr {$sum_x / double([llength $pins]) / $dbu}]
+    set y [expr {$sum_y / double([llength $pins]) / $dbu}]
     # insert_buffer appends a number to the names it is given, and returns the buffer.
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell [[$driver getMaster] getName] \
       -load_pins $pins -location [list $x $y] -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added]]
