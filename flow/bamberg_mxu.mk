@@ -92,6 +92,7 @@ top-eco: top-route
 	        $(TOP_ECO_ROUTE); \
 	    else cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_routed.odb; \
 	    fi && \
+	    rm -f $(TOP_RESULTS)/5_route.odb && \
 	    echo "TOP_ECO=$(TOP_ECO)" > $(TOP_ECO_DONE) && $(TOP_STAMPS) record; \
 	fi
 
@@ -99,7 +100,9 @@ top-eco: top-route
 # The ECO's repairs are judged before its route, so the routed database is read once more with its own
 # extraction, and port register skew, hold and setup are mended by threshold swaps alone, which change
 # no wire (eco_trim.tcl). It writes the routed database that the finishing stage reads; with
-# TOP_ECO=0 that is the router's own.
+# TOP_ECO=0 that is the router's own. The ECO's recipe removes the flow's copy of the router's
+# database, which is the trim's result: left in place, the stamps recorded the trim as done when the
+# ECO finished, and the finishing stage read the router's database without the ECO.
 top-trim: top-eco
 	$(TOP_STAMPS) sync
 	if ! $(TOP_STAMPS) current trim; then \
