@@ -26,7 +26,7 @@ TOP_STAGE = $(TOP_STAMPS) sync && \
     if $(TOP_STAMPS) current $(1); then echo "The top's $(1) stage is current."; \
     else $(TOP_FLOW) $(2) && $(TOP_STAMPS) record; fi
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-final top-views top-check top-floorplan-early top-check-early top-timing top-pictures top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-eco top-trim top-final top-views top-check top-floorplan-early top-check-early top-timing top-pictures top-clean
 
 # Synthesis stops at the netlist, because the database needs the tile's abstract.
 top-synth:
@@ -62,10 +62,24 @@ top-route: top-grt
 # finishing stage reads. Its wires are extracted in a session of their own first (eco_extract.tcl),
 # since extract_parasitics drops the router's patches from the database it runs on. Setup is mended by
 # threshold swaps, which change no wire; nets that repair changes are routed again incrementally, and
-# only if that leaves violations is every signal net routed again from its guide (see eco.tcl).
+# only if that leaves violations is every signal net routed again from its guide (see eco.tcl and
+# eco_route.tcl).
 # TOP_ECO=0 skips it and keeps the router's database.
 TOP_ECO ?= 1
 TOP_ECO_DONE = $(TOP_RESULTS)/5_4_eco.done
+
+# The ECO's routing runs in sessions of its own (eco_route.tcl), up to four: an attempt that stops at a
+# pin without an access point lists that pin's net in 5_4_eco_reroute.txt and fails, and the next one
+# starts from the same database with that net's wire removed too. Any other failure ends the ECO.
+TOP_ECO_REROUTE = $(TOP_RESULTS)/5_4_eco_reroute.txt
+TOP_ECO_ROUTE = rm -f $(TOP_ECO_REROUTE) && touch $(TOP_ECO_REROUTE) && \
+	for attempt in 1 2 3 4; do \
+	    listed=$$(wc -l < $(TOP_ECO_REROUTE)); \
+	    if $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco_route.tcl \
+	        RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then routed=1; break; fi; \
+	    if [ $$(wc -l < $(TOP_ECO_REROUTE)) -le $$listed ]; then break; fi; \
+	    echo "ECO route attempt $$attempt stopped at a pin without an access point; trying again."; \
+	done && [ "$$routed" = 1 ]
 
 top-eco: top-route
 	$(TOP_STAMPS) sync
@@ -74,12 +88,33 @@ top-eco: top-route
 	    $(TOP_FLOW) $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc && \
 	    if [ "$(TOP_ECO)" = 1 ]; then \
 	        $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
-	        $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	        $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco.tcl RUN_LOG_NAME_STEM=5_4_eco && \
+	        $(TOP_ECO_ROUTE); \
+	    else cp $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_4_eco_routed.odb; \
 	    fi && \
+	    rm -f $(TOP_RESULTS)/5_route.odb && \
 	    echo "TOP_ECO=$(TOP_ECO)" > $(TOP_ECO_DONE) && $(TOP_STAMPS) record; \
 	fi
 
-top-final: top-eco
+# THRESHOLD TRIM
+# The ECO's repairs are judged before its route, so the routed database is read once more with its own
+# extraction, and port register skew, hold and setup are mended by threshold swaps alone, which change
+# no wire (eco_trim.tcl). It writes the routed database that the finishing stage reads; with
+# TOP_ECO=0 that is the router's own. The ECO's recipe removes the flow's copy of the router's
+# database, which is the trim's result: left in place, the stamps recorded the trim as done when the
+# ECO finished, and the finishing stage read the router's database without the ECO.
+top-trim: top-eco
+	$(TOP_STAMPS) sync
+	if ! $(TOP_STAMPS) current trim; then \
+	    rm -f $(TOP_RESULTS)/5_route.odb && \
+	    if [ "$(TOP_ECO)" = 1 ]; then \
+	        $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco_trim.tcl RUN_LOG_NAME_STEM=5_5_trim; \
+	    else cp $(TOP_RESULTS)/5_4_eco_routed.odb $(TOP_RESULTS)/5_route.odb; \
+	    fi && \
+	    test -s $(TOP_RESULTS)/5_route.odb && $(TOP_STAMPS) record; \
+	fi
+
+top-final: top-trim
 	$(call TOP_STAGE,final,finish)
 
 # HAND-OFF VIEWS
