@@ -119,10 +119,12 @@ path too, so hold on paths launched inside the block reads optimistic with these
 For the tile's view this was measured against flat timing on the 144 top registers that
 tile outputs feed: the view read 12.6 to 15.1 ps more hold at FF and 22.3 to 29.0 ps more
 at SS (``make view-margin``, runs/2026-12-23-view-margin.rst). The top's own build allows
-20 ps for it, which covers FF only; flat timing meets hold at both corners. An early
+20 ps for it, which with the default early derate covered FF only; flat timing meets hold at both corners. An early
 derate of 0.90 in place of 0.95 on the view's cells brought the excess to 3.9 to 6.8 ps at
 FF and 7.3 to 15.0 ps at SS on the same netlists (runs/2026-12-23-tile-early-derate.rst).
-A user of the tile's view can derate it so; the signed-off top does not yet. The block's
+The signed-off top's constraints derate the view so, and on its layout the views read at
+most 6.7 ps more hold than flat timing at FF and 15.1 ps at SS
+(runs/2026-12-23-threshold-trim.rst). A user of the tile's view can derate it the same way. The block's
 view is written the same way and was not measured: time hold on the block's outputs with
 margin for this, or flat with the netlists and SPEFs.
 

@@ -327,3 +327,25 @@ does not give the figure.
      - 0
      - 3,850
      - ``2026-12-23-tile-early-derate.rst``
+   * - 2026-12-23
+     - ``bamberg_mxu``
+     - ECO rebuilt with routing sessions and the new threshold trim; the ECO's recipe left the router's database in place, so the trim was skipped and the finishing stage read the database without the ECO
+     - GDS, eleventh sign-off run: **SIGNOFF FAIL** (data slew, hold, port skew)
+     - +44.4
+     - -
+     - -22.1 (FF)
+     - -
+     - 0
+     - 3,819
+     - ``2026-12-23-threshold-trim.rst``
+   * - 2026-12-23
+     - ``bamberg_mxu``
+     - recipe fixed; threshold trim after the ECO's route (port skew 71.5 to 56.0 ps, hold -3.8 to +1.2 ps in its own timing)
+     - GDS, twelfth sign-off run: **SIGNOFF PASS**
+     - +16.6
+     - -
+     - +1.2 (FF)
+     - -
+     - 0
+     - 3,850
+     - ``2026-12-23-threshold-trim.rst``

@@ -13,21 +13,25 @@ rectangle less its northeast quarter.
 
 Both levels are signed off: `signoff` says SIGNOFF PASS on the tile (`mxu_tile`) and on
 the top (`bamberg_mxu`), each in a full run of both modes at every corner. The top passed
-after a routed ECO that moves the clocks of port registers near the skew limit and mends
-slew and hold, with extra hold on paths from the tiles
-(`runs/2026-12-22-top-eco-signoff-pass.rst`). The project's flat timing of both routed
-netlists meets every figure. Hold at FF (+1.4 ps), clock slew (59.855 ps against 60) and
-data slew (318.2 ps against 320) pass with little room. The RTL is frozen at commit
-`605299c`.
+(twelfth run) after a routed ECO that moves the clocks of port registers near the skew
+limit and mends slew and hold, with extra hold on paths from the tiles, and a threshold
+trim that reads the ECO's routed wires and mends what they show by swapping cells'
+threshold flavours (`runs/2026-12-23-threshold-trim.rst`). The top's constraints derate
+the early delays of the tile's view by 0.90, so that its hold check on paths from the
+tiles stays within the ECO's margin of flat timing (`make view-margin` passes). The
+project's flat timing of both routed netlists meets every figure. Hold at FF (+1.2 ps)
+passes with little room. The RTL is frozen at commit `605299c`.
 
 ## Targets and results
 
 The tile's figures come from its build with the flow of commit `ac4f22e` and its sign-off
 runs, which gave the same figures each time. The top's figures come from its build with the
-flow of commit `700f9b3` (placement to detailed route), then the routed ECO and finishing
-stage of commit `085e75a`, and its sign-off run at that commit (the ninth), unless a row
-names another run. `make signoff` from a clean checkout of commit `ba988ec` rebuilt both
-layouts unchanged and gave the same figures. Each run is recorded in `runs/`.
+flow and constraints of commit `cb0d048`, which main took unchanged in merge commit
+`e026ad7`, and its sign-off run at that commit (the twelfth), unless a row names another
+run. The build kept the tile. Its stage stamps record every stage of the top as current for
+that commit's files. `make signoff` from a clean checkout was last run at commit `ba988ec`,
+on the ninth run's flow, and rebuilt both layouts unchanged; the current flow has not been
+run so. Each run is recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,22 +45,23 @@ layouts unchanged and gave the same figures. Each run is recorded in `runs/`.
 | tile static IR drop | 1% of the 3% budget | 0.24% | same |
 | tile DRC, LVS, routing, slew | clean | clean | same |
 | tile utilization | 58% | 58.0% at the floorplan, 62.4% routed | `runs/2026-12-21-tile-route.rst`, top check |
-| top sign-off | SIGNOFF PASS | **PASS**, 29 checks passed (ninth run) | `runs/2026-12-22-top-eco-signoff-pass.rst` |
-| top setup, routed | met at SS with 5% OCV | met: +25.8 ps at SS, +219.1 ps at TT, +301.7 ps at FF | same |
-| top hold, routed | met at SS and FF | met: +25.6 ps at SS, +14.6 ps at TT, +1.4 ps at FF | same |
-| top pin slew, capacitance | at most 320 ps, Liberty's | met: worst 318.2 ps at SS, 19.4 fF | same |
-| top clock port skew, clock slew | at most 62.5 ps, 60 ps | met: 58.9 ps at SS, 52.5 at TT, 55.1 at FF; clock slew 59.855 ps at TT | same |
-| top static IR drop | 2% of the 3% budget | met: VDD 1.29%, VSS 1.56% with the tiles' power counted (184.6 mW) | same |
+| top sign-off | SIGNOFF PASS | **PASS**, 29 checks passed (twelfth run) | `runs/2026-12-23-threshold-trim.rst` |
+| top setup, routed | met at SS with 5% OCV | met: +16.6 ps at SS, +218.3 ps at TT, +299.1 ps at FF | same |
+| top hold, routed | met at SS and FF | met: +22.7 ps at SS, +11.0 ps at TT, +1.2 ps at FF | same |
+| top pin slew, capacitance | at most 320 ps, Liberty's | met: worst 291.8 ps at SS, 11.7 fF | same |
+| top clock port skew, clock slew | at most 62.5 ps, 60 ps | met: 56.0 ps at SS, 53.8 at TT, 55.0 at FF; clock slew 54.5 ps at TT | same |
+| top static IR drop | 2% of the 3% budget | met: VDD 1.20%, VSS 1.46% with the tiles' power counted (184.4 mW) | same |
 | top detailed route, LVS, gate-level bench | clean, pass | clean, pass; gatesim 20 of 20 | same |
 | top DRC | clean | clean (0 judged markers) | same |
-| flat timing, 16 instances | operand and drain paths met | met at SS and FF; worst setup +513.9 ps, worst hold +17.2 ps at FF | same |
-| flat timing, whole design | met | met: setup +20.4 ps, hold +25.6 ps at SS and +4.3 ps at FF | same |
-| scan shift, routed netlists | every chain shifts | 17 of 17 chains, both levels, on the signed-off netlists | same |
-| SLVT share | at most 28% of all cells | 11.4% of the top's routed cells, 0% in the tile, 0.6% over all | `flow/scripts/check_top.py` |
+| flat timing, 16 instances | operand and drain paths met | met at SS and FF; worst setup +537.2 ps, worst hold +20.1 ps at FF | same |
+| flat timing, whole design | met | met: setup +4.7 ps, hold +25.2 ps at SS and +1.2 ps at FF | same |
+| tile view against flat timing | hold excess within the ECO's 20 ps | 15.1 ps at SS, 6.7 ps at FF (`make view-margin`) | same |
+| scan shift, routed netlists | every chain shifts | 17 of 17 chains on the top's signed-off netlists (twelfth run); the tile's chains on its own | same |
+| SLVT share | at most 28% of all cells | 11.5% of the top's routed cells, 0% in the tile, 0.6% over all (twelfth run's layout) | `flow/scripts/check_top.py` |
 | channels between tiles | at most 12 um | 10.0 um (20 channels) | `flow/scripts/check_top.py` |
 | pin sides, macro orientation, notch, routing layers | as the requirements give | met on the routed top | `flow/scripts/check_top.py` |
 | tile size | about 22,000 cells | 24,880 at synthesis, 26,726 routed | `runs/2026-12-21-trial-synthesis.rst` |
-| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 24,231 routed | `runs/2026-12-22-top-eco-signoff-pass.rst` |
+| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 23,941 routed (fill, tap and decap cells not counted) | `flow/scripts/check_top.py` on the twelfth run's layout |
 
 ## Using the repository
 
@@ -81,7 +86,7 @@ Other targets:
 | `make own-checks` | four-state reset check, tile and top floorplan checks, scan shift through every chain on the routed netlists, flat timing |
 | `make flat-timing` | flat timing of both levels in sta from the sign-off runs' netlists and SPEFs, per-instance operand and drain slack |
 | `make view-margin` | hold of every top register fed by a tile, timed with the tile's views and flat at SS and FF, against the ECO's 20 ps margin |
-| `make tile-final`, `make top-final` | the flows into `build/`; the top's routed ECO (`top-eco`) mends clock-net slew, port register skew, data slew, hold (with more margin on paths from the tiles) and setup misses on the extracted wires and routes the changed nets again (`TOP_ECO=0` skips it) |
+| `make tile-final`, `make top-final` | the flows into `build/`; the top's routed ECO (`top-eco`) mends clock-net slew, port register skew, data slew, hold (with more margin on paths from the tiles) and setup misses on the extracted wires and routes the changed nets again, in up to four sessions; the threshold trim (`top-trim`) then reads the routed ECO's own extraction and mends port skew, hold and setup by threshold swaps, which change no wire (`TOP_ECO=0` skips both) |
 | `make cases` | regenerates the testbench data in `tests/cases/` from the model |
 
 The flows judge their stages by the content of their inputs
@@ -116,29 +121,23 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
 
 ## Open items
 
-- Hold at FF (+1.4 ps from `rst_n`), clock slew at TT (59.855 ps against 60) and data slew
-  at SS (318.2 ps against 320) pass with little room. The ECO's session loads two corners
-  and takes the register nearest the mean at both as the port budgets' reference; sign-off
-  takes one for each corner, and read the `rst_n` endpoint about 3.7 ps worse.
-- `make view-margin` fails at SS. The ECO gives endpoints fed by a tile 20 ps of hold in
-  the top's timing, since the tile's views read more hold on those paths than flat timing
-  does. On the 144 such endpoints that both ways of timing share, the views read
-  12.6 to 15.1 ps more at FF, inside the margin, and 22.3 to 29.0 ps more at SS, beyond
-  it. No path misses: flat hold on those endpoints is at least +41.2 ps at SS, and flat
-  timing, which `make signoff` requires to be met, stands behind both corners. The view
-  has one delay table for each output, which follows the tile's late path, and the top's
-  hold check uses it for the early path too (`runs/2026-12-23-view-margin.rst`). An early
-  derate of 0.90 on the view in the top's constraints brings the excess to at most 6.8 ps
-  at FF and 15.0 ps at SS on the signed-off netlists. The top built again with it (branch
-  `tile-early-derate`, tenth sign-off run) failed sign-off: hold at FF -3.8 ps on four
-  SRAM data registers, and port skew 71.5 ps at SS on `u_sram_1/enable_q`. Neither miss
-  is on a path from a tile. So main keeps the ninth run's constraints
-  (`runs/2026-12-23-tile-early-derate.rst`).
-- The routed ECO's incremental route can stop with the router's DRT-1231 (a pin without an
-  access point in a router window). That happened once, in the build on the branch above,
-  on an unchanged net. Main's ECO routes in one session and has no second attempt. The
-  branch routes in sessions of its own and routes that pin's net again from its guide.
-  The branch's version ran once, in that build: its second attempt routed with 0
-  violations.
+- Hold at FF passes with little room: +1.2 ps in sign-off and in flat timing, at
+  `u_sram_2/data_q[40]`. The threshold trim asks for 3 ps, and no swap on that path met
+  its conditions. Port skew has 6.5 ps of room, clock slew 5.5 ps. Flat setup of the whole
+  design is +4.7 ps at SS, since flat timing counts the port budgets from the mean of
+  every register, the tiles' included.
+- The routed ECO judges its own changes before their route. The ECO's own reading differed
+  from the routed wires' by up to 16 ps on the tenth build's port skew, and by 9 ps on its
+  hold (`runs/2026-12-23-threshold-trim.rst`). The threshold trim mends what swaps can mend
+  on the routed wires. A larger miss would show only in sign-off, and would need another
+  repair and route.
+- The ECO's route stopped with the router's DRT-1231 (a pin without an access point in a
+  router window) in both builds of the signed-off layout, at the same unchanged net. Each
+  time the second attempt routed that net from its guide with 0 violations. The flow allows
+  four attempts.
+- `make signoff` from a clean checkout was last run on the ninth run's flow (commit
+  `ba988ec`). The current flow, with the derate on the tile's view, the ECO's routing
+  sessions and the trim, has been run stage by stage in one build, not from a clean
+  checkout.
 - The locked planned sizes (44,000 cells for the tile and 20,000 for the top) are
   twice the requirements' estimates of 22,000 and 10,000; see `signoff/pending`.
