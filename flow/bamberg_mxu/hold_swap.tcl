@@ -53,7 +53,8 @@ proc swap_vt_for_hold {margin setup_margin max_swaps} {
         if {$inst eq "NULL" || [dict exists $tried [$inst getName]] || [[$inst getMaster] isBlock]} {
           continue
         }
-        set end_before [sta::time_sta_ui [get_property $endpoint slack_min]]
+        # get_property gives slack in the SDC's unit (ps), as the margin is.
+        set end_before [get_property $endpoint slack_min]
         if {$end_before >= $margin} {
           break
         }
@@ -67,7 +68,7 @@ proc swap_vt_for_hold {margin setup_margin max_swaps} {
         set tns_before [sta::total_negative_slack_cmd min]
         $inst swapMaster $twin
         set setup_after [sta::time_sta_ui [sta::worst_slack_cmd max]]
-        if {[sta::time_sta_ui [get_property $endpoint slack_min]] <= $end_before ||
+        if {[get_property $endpoint slack_min] <= $end_before ||
             [sta::worst_slack_cmd min] < $hold_before || [sta::total_negative_slack_cmd min] < $tns_before ||
             $setup_after < $setup_floor} {
           $inst swapMaster $old_master
