@@ -1,13 +1,14 @@
-Threshold trim after the routed ECO: eleventh run FAIL, twelfth run SIGNOFF PASS
-===============================================================================
+Threshold trim after the routed ECO: eleventh run FAIL, twelfth and thirteenth runs SIGNOFF PASS
+===============================================================================================
 
 The tenth sign-off run (``2026-12-23-tile-early-derate.rst``) failed on two items that
 only the routed wires showed: hold at FF (-3.8 ps on four SRAM data registers) and port
 skew (71.5 ps at SS on ``u_sram_1/enable_q``, at most 62.5). This record covers the
 flow change made for them, a sign-off run that a fault in the new recipe spoiled (the
-eleventh), and the twelfth run, which passed. The flow of commit ``cb0d048`` built the
-design; main took it with merge commit ``e026ad7``, whose flow and constraints are the
-same files.
+eleventh), the twelfth run, which passed, and the thirteenth, which passed with a fault in
+the trim's hold margin mended. The flow of commit ``cb0d048`` built the twelfth run's
+design (main took it with merge commit ``e026ad7``), and that of commit ``f2eaaab`` the
+thirteenth's.
 
 What the tenth run's misses came from
 -------------------------------------
@@ -178,10 +179,49 @@ clean rebuild of ``2026-12-23-clean-signoff.rst`` was of the ninth run's flow.
 What is left
 ------------
 
-- Hold at FF is +1.2 ps (in sign-off and in flat timing), at an SRAM data register. The
-  trim asks for 3 ps, and the swaps on that path did not meet its conditions. Port skew
-  has 6.5 ps of room, clock slew 5.5 ps and data slew 28.2 ps.
+- In the twelfth run, hold at FF was +1.2 ps (in sign-off and in flat timing), at an SRAM
+  data register, under the trim's 3 ps margin; the next section gives the cause and the
+  thirteenth run. Port skew has 6.5 ps of room, clock slew 5.5 ps and data slew 28.2 ps.
 - The ECO still judges its own changes before their route. The trim mends only what
   swaps can mend; a miss beyond that would show in sign-off.
 - The ECO's route met DRT-1231 in both builds of this layout, at the same pin, and the
   second attempt routed clean both times.
+
+Thirteenth sign-off run: the trim's hold margin, SIGNOFF PASS
+-------------------------------------------------------------
+
+The twelfth run's worst hold at FF (+1.2 ps at ``u_sram_2/data_q[40]``) lay under the
+trim's 3 ps margin, though its path holds cells with slower twins: ``place6820``
+(``BUFx3`` LVT) and the launch register ``u_load/g_slot[0].data[168]`` (LVT), read in a
+scratch ``sta`` session on the twelfth run's netlist. The trim's hold swap
+(``hold_swap.tcl``) scaled the endpoint's slack from ``get_property``, which is already in
+the SDC's unit (ps), once more as if it were in seconds. A negative slack stayed negative,
+so the four endpoints that missed were mended, but a positive one read as far above the
+margin and was never tried: the trim worked to 0 ps, not 3. Commit ``f2eaaab`` compares
+the slack as it is given.
+
+In the clone, ``make top-final`` ran the trim and the finishing stage again (the stamps
+found the trim's script changed and kept every earlier stage)::
+
+    Cells swapped to a slower threshold for hold: 11; setup 16.3 ps, hold 3.1 ps
+    After the threshold trim: setup 16.3 ps, hold 3.1 ps, slew violations 0, capacitance violations 0
+
+The seven more swaps: ``place6820`` and ``place6792`` to RVT, four ``u_load`` slot
+registers to RVT, and ``u_network/_4630_`` (``OA21x2``) from SLVT to LVT.
+
+``signoff run signoff/bamberg_mxu.toml -j 8 --record``, 34 minutes::
+
+    SIGNOFF PASS bamberg_mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    figures: ... cell_area_um2=3849.7 wire_length_um=4.6679e+05 power_mw=184.37 period_ns=1.25 setup_slack_ns=0.016602 hold_slack_ns=0.003144 ...
+
+Hold at FF is +3.1 ps, from ``u_network/tile_drain_column[6]`` to the scan input of
+``u_gather/gather_data[1]``. Every other figure of the table above came out the same as
+in the twelfth run: the swaps do not reach a path that those figures name.
+
+On the thirteenth run's netlists and SPEFs, in the clone: ``make view-margin`` PASS (the
+same figures as above), ``make flat-timing FLAT_OPTIONS=--require-met`` every figure met
+(whole-design hold at FF +3.1 ps, the rest unchanged), ``make scan-shift-top`` PASS with
+17 chains, ``make top-check`` PASS (SLVT 2,749 of 23,941 top cells), and the pictures of
+``make top-pictures`` are byte for byte the committed ones. ``make views`` was started
+on the twelfth run's layout and stopped when the trim was run again; it was not run on the
+thirteenth's.

@@ -349,3 +349,14 @@ does not give the figure.
      - 0
      - 3,850
      - ``2026-12-23-threshold-trim.rst``
+   * - 2026-12-23
+     - ``bamberg_mxu``
+     - threshold trim's hold margin applied to endpoints with positive slack (unit fault mended); trim and finishing stage again
+     - GDS, thirteenth sign-off run: **SIGNOFF PASS**
+     - +16.6
+     - -
+     - +3.1 (FF)
+     - -
+     - 0
+     - 3,850
+     - ``2026-12-23-threshold-trim.rst``

@@ -5,7 +5,7 @@ bamberg_mxu,core_area_um2,180159
 bamberg_mxu,die_area_um2,180322
 bamberg_mxu,excepted_endpoints,156
 bamberg_mxu,exceptions,14
-bamberg_mxu,hold_slack_ns,0.0012
+bamberg_mxu,hold_slack_ns,0.003144
 bamberg_mxu,max_delays_ns,1.25
 bamberg_mxu,period_ns,1.25
 bamberg_mxu,power_mw,184.374

@@ -13,22 +13,21 @@ rectangle less its northeast quarter.
 
 Both levels are signed off: `signoff` says SIGNOFF PASS on the tile (`mxu_tile`) and on
 the top (`bamberg_mxu`), each in a full run of both modes at every corner. The top passed
-(twelfth run) after a routed ECO that moves the clocks of port registers near the skew
+(thirteenth run) after a routed ECO that moves the clocks of port registers near the skew
 limit and mends slew and hold, with extra hold on paths from the tiles, and a threshold
 trim that reads the ECO's routed wires and mends what they show by swapping cells'
 threshold flavours (`runs/2026-12-23-threshold-trim.rst`). The top's constraints derate
 the early delays of the tile's view by 0.90, so that its hold check on paths from the
 tiles stays within the ECO's margin of flat timing (`make view-margin` passes). The
-project's flat timing of both routed netlists meets every figure. Hold at FF (+1.2 ps)
+project's flat timing of both routed netlists meets every figure. Hold at FF (+3.1 ps)
 passes with little room. The RTL is frozen at commit `605299c`.
 
 ## Targets and results
 
 The tile's figures come from its build with the flow of commit `ac4f22e` and its sign-off
 runs, which gave the same figures each time. The top's figures come from its build with the
-flow and constraints of commit `cb0d048`, which main took unchanged in merge commit
-`e026ad7`, and its sign-off run at that commit (the twelfth), unless a row names another
-run. The build kept the tile. Its stage stamps record every stage of the top as current for
+flow and constraints of commit `f2eaaab`, and its sign-off run at that commit (the
+thirteenth), unless a row names another run. The build kept the tile. Its stage stamps record every stage of the top as current for
 that commit's files. `make signoff` from a clean checkout was last run at commit `ba988ec`,
 on the ninth run's flow, and rebuilt both layouts unchanged; the current flow has not been
 run so. Each run is recorded in `runs/`.
@@ -45,23 +44,23 @@ run so. Each run is recorded in `runs/`.
 | tile static IR drop | 1% of the 3% budget | 0.24% | same |
 | tile DRC, LVS, routing, slew | clean | clean | same |
 | tile utilization | 58% | 58.0% at the floorplan, 62.4% routed | `runs/2026-12-21-tile-route.rst`, top check |
-| top sign-off | SIGNOFF PASS | **PASS**, 29 checks passed (twelfth run) | `runs/2026-12-23-threshold-trim.rst` |
+| top sign-off | SIGNOFF PASS | **PASS**, 29 checks passed (thirteenth run) | `runs/2026-12-23-threshold-trim.rst` |
 | top setup, routed | met at SS with 5% OCV | met: +16.6 ps at SS, +218.3 ps at TT, +299.1 ps at FF | same |
-| top hold, routed | met at SS and FF | met: +22.7 ps at SS, +11.0 ps at TT, +1.2 ps at FF | same |
+| top hold, routed | met at SS and FF | met: +22.7 ps at SS, +11.0 ps at TT, +3.1 ps at FF | same |
 | top pin slew, capacitance | at most 320 ps, Liberty's | met: worst 291.8 ps at SS, 11.7 fF | same |
 | top clock port skew, clock slew | at most 62.5 ps, 60 ps | met: 56.0 ps at SS, 53.8 at TT, 55.0 at FF; clock slew 54.5 ps at TT | same |
 | top static IR drop | 2% of the 3% budget | met: VDD 1.20%, VSS 1.46% with the tiles' power counted (184.4 mW) | same |
 | top detailed route, LVS, gate-level bench | clean, pass | clean, pass; gatesim 20 of 20 | same |
 | top DRC | clean | clean (0 judged markers) | same |
 | flat timing, 16 instances | operand and drain paths met | met at SS and FF; worst setup +537.2 ps, worst hold +20.1 ps at FF | same |
-| flat timing, whole design | met | met: setup +4.7 ps, hold +25.2 ps at SS and +1.2 ps at FF | same |
+| flat timing, whole design | met | met: setup +4.7 ps, hold +25.2 ps at SS and +3.1 ps at FF | same |
 | tile view against flat timing | hold excess within the ECO's 20 ps | 15.1 ps at SS, 6.7 ps at FF (`make view-margin`) | same |
-| scan shift, routed netlists | every chain shifts | 17 of 17 chains on the top's signed-off netlists (twelfth run); the tile's chains on its own | same |
-| SLVT share | at most 28% of all cells | 11.5% of the top's routed cells, 0% in the tile, 0.6% over all (twelfth run's layout) | `flow/scripts/check_top.py` |
+| scan shift, routed netlists | every chain shifts | 17 of 17 chains on the top's signed-off netlists (thirteenth run); the tile's chains on its own | same |
+| SLVT share | at most 28% of all cells | 11.5% of the top's routed cells, 0% in the tile, 0.6% over all (thirteenth run's layout) | `flow/scripts/check_top.py` |
 | channels between tiles | at most 12 um | 10.0 um (20 channels) | `flow/scripts/check_top.py` |
 | pin sides, macro orientation, notch, routing layers | as the requirements give | met on the routed top | `flow/scripts/check_top.py` |
 | tile size | about 22,000 cells | 24,880 at synthesis, 26,726 routed | `runs/2026-12-21-trial-synthesis.rst` |
-| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 23,941 routed (fill, tap and decap cells not counted) | `flow/scripts/check_top.py` on the twelfth run's layout |
+| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 23,941 routed (fill, tap and decap cells not counted) | `flow/scripts/check_top.py` on the thirteenth run's layout |
 
 ## Using the repository
 
@@ -121,9 +120,9 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
 
 ## Open items
 
-- Hold at FF passes with little room: +1.2 ps in sign-off and in flat timing, at
-  `u_sram_2/data_q[40]`. The threshold trim asks for 3 ps, and no swap on that path met
-  its conditions. Port skew has 6.5 ps of room, clock slew 5.5 ps. Flat setup of the whole
+- Hold at FF passes with little room: +3.1 ps in sign-off and in flat timing, at the
+  scan input of `u_gather/gather_data[1]`, just over the threshold trim's 3 ps margin.
+  Port skew has 6.5 ps of room, clock slew 5.5 ps. Flat setup of the whole
   design is +4.7 ps at SS, since flat timing counts the port budgets from the mean of
   every register, the tiles' included.
 - The routed ECO judges its own changes before their route. The ECO's own reading differed
