@@ -223,5 +223,6 @@ same figures as above), ``make flat-timing FLAT_OPTIONS=--require-met`` every fi
 (whole-design hold at FF +3.1 ps, the rest unchanged), ``make scan-shift-top`` PASS with
 17 chains, ``make top-check`` PASS (SLVT 2,749 of 23,941 top cells), and the pictures of
 ``make top-pictures`` are byte for byte the committed ones. ``make views`` was started
-on the twelfth run's layout and stopped when the trim was run again; it was not run on the
-thirteenth's.
+on the twelfth run's layout and stopped when the trim was run again. On the thirteenth
+run's layout it completed (every stage current, views of both levels and their checksums
+in ``build/views``).

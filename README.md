@@ -94,7 +94,7 @@ stage whose scripts, settings or tile views changed loses its results and those 
 stages after it, and results whose inputs are unchanged are kept, whatever the files'
 dates. A stage that its stamps record as current is not handed to ORFS at all, whose own
 date rules once ran the tile's finishing stage again and rewrote its signed-off GDS. `make
-views` completed in one go on the signed-off top. `make signoff` ran in one go on a fresh
+views` completed in one go on the signed-off top (thirteenth run). `make signoff` ran in one go on a fresh
 clone of commit `ba988ec` with no build folder: 204.6 minutes, both levels SIGNOFF PASS,
 every own check passed, and both GDS files, netlists and SPEFs came out the same as the
 signed-off ones, dates aside (`runs/2026-12-23-clean-signoff.rst`).
