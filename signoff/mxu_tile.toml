@@ -40,3 +40,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped to scan flops after the floorplan and stitched into four chains after global placement"
+
+# DESIGN REVIEW FAULTS
+# Each patch brings a fault of the design review back into the processing element, and the bench
+# run that the review names for it must fail.
+[[fault]]
+name = "r1_first_update_exponent"
+patch = "tests/cases/faults/r1_first_update_exponent.patch"
+fails = "bench:run/test=first_update"
+
+[[fault]]
+name = "r1_first_update_nan"
+patch = "tests/cases/faults/r1_first_update_nan.patch"
+fails = "bench:run/test=first_update"
+
+[[fault]]
+name = "c3_magnitude_truncation"
+patch = "tests/cases/faults/c3_magnitude_truncation.patch"
+fails = "bench:run/test=first_update"
