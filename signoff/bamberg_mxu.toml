@@ -59,3 +59,46 @@ reason = "written only while no transfer is busy and held while the request is h
 what = "unread_input"
 names = ["cmd_data[12]", "cmd_data[13]", "cmd_data[14]", "cmd_data[15]", "cmd_data[16]", "cmd_data[17]", "cmd_data[18]", "cmd_data[19]", "cmd_data[20]", "cmd_data[21]", "cmd_data[22]", "cmd_data[23]", "cmd_data[24]", "cmd_data[25]", "cmd_data[26]", "cmd_data[27]", "cmd_data[28]", "cmd_data[29]", "cmd_data[30]", "cmd_data[31]"]
 reason = "command word bits 31:12 must be zero and are ignored, as the interface specification's command word table gives them; the sequencer reads bits 11:0 only"
+
+# DESIGN REVIEW FAULTS
+# Each patch brings a fault of the design review back into the top, and the bench run that the
+# review names for it must fail.
+[[fault]]
+name = "r2_gather_fixed_groups"
+patch = "tests/cases/faults/r2_gather_fixed_groups.patch"
+fails = "bench:run/test=random"
+
+[[fault]]
+name = "r3_registered_bank_release"
+patch = "tests/cases/faults/r3_registered_bank_release.patch"
+fails = "bench:run/test=pacing"
+
+[[fault]]
+name = "r4_shallow_result_fifo"
+patch = "tests/cases/faults/r4_shallow_result_fifo.patch"
+fails = "bench:run/test=pacing"
+
+[[fault]]
+name = "r5_toggle_seed_handshake"
+patch = "tests/cases/faults/r5_toggle_seed_handshake.patch"
+fails = "bench:run/test=seed_resets"
+
+[[fault]]
+name = "r7_unframed_ring"
+patch = "tests/cases/faults/r7_unframed_ring.patch"
+fails = "bench:run/test=ring"
+
+[[fault]]
+name = "r8_alternating_fills"
+patch = "tests/cases/faults/r8_alternating_fills.patch"
+fails = "bench:run/test=pairing"
+
+[[fault]]
+name = "r9_taken_read_forwarded"
+patch = "tests/cases/faults/r9_taken_read_forwarded.patch"
+fails = "bench:run/test=ring"
+
+[[fault]]
+name = "c1_timing_paired_fills"
+patch = "tests/cases/faults/c1_timing_paired_fills.patch"
+fails = "bench:run/test=pairing"
