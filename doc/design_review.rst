@@ -9,6 +9,13 @@ were kept (R1 to R12). Three further faults (C1 to C3) were found later by readi
 plan against the same cases. The specification carries every fix below. Bench
 runs are named as in the testbench, and scripts by their check.
 
+Sign-off plants the faults that live in the RTL again. Each patch in
+``tests/cases/faults/`` brings one back into a copy of the project, and the ``faults``
+check requires the bench run named below to fail on it: R1 (two patches, exponent and
+NaN flag) and C3 at the tile, R2, R3, R4, R5, R7, R8, R9 and C1 at the top. R6, R10, R11,
+R12 and C2 are faults of scan insertion, floorplan, clock tree or tile size, and are not
+planted.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
