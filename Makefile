@@ -9,7 +9,7 @@ include scripts/checks.mk
 include scripts/flat_timing.mk
 
 LEVELS = mxu_tile bamberg_mxu
-FUNCTION_CHECKS = lock,design,bench,coverage,mutants
+FUNCTION_CHECKS = lock,design,bench,coverage,mutants,faults
 
 .PHONY: test model-test cases function early floorplan-check lint
 

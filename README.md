@@ -68,7 +68,7 @@ The test command, which CI runs from `.ci/run`:
 
     make -j3 test
 
-It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants` at
+It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants,faults` at
 both levels, the tile's flow through placement with the floorplan, supply and scan check
 (`flow/scripts/check_floorplan.py`), the top's floorplan on the placed tile's views with
 its outline, pin, macro and channel check (`flow/scripts/check_top.py`), the four-state
