@@ -360,3 +360,14 @@ does not give the figure.
      - 0
      - 3,850
      - ``2026-12-23-threshold-trim.rst``
+   * - 2026-12-23
+     - both
+     - ``make signoff`` from a clean checkout of ``e700e17`` on a new machine (current flow), SIGNOFF PASS at both levels, figures unchanged
+     - GDS
+     - +16.6
+     - -
+     - +3.1 (FF)
+     - -
+     - 0
+     - 3,850
+     - ``2026-12-23-clean-signoff-trim-flow.rst``

@@ -20,17 +20,19 @@ threshold flavours (`runs/2026-12-23-threshold-trim.rst`). The top's constraints
 the early delays of the tile's view by 0.90, so that its hold check on paths from the
 tiles stays within the ECO's margin of flat timing (`make view-margin` passes). The
 project's flat timing of both routed netlists meets every figure. Hold at FF (+3.1 ps)
-passes with little room. The RTL is frozen at commit `605299c`.
+passes with little room. `make signoff` rebuilt this layout in one go from a clean
+checkout, with the same figures (`runs/2026-12-23-clean-signoff-trim-flow.rst`). The RTL
+is frozen at commit `605299c`.
 
 ## Targets and results
 
-The tile's figures come from its build with the flow of commit `ac4f22e` and its sign-off
-runs, which gave the same figures each time. The top's figures come from its build with the
-flow and constraints of commit `f2eaaab`, and its sign-off run at that commit (the
-thirteenth), unless a row names another run. The build kept the tile. Its stage stamps record every stage of the top as current for
-that commit's files. `make signoff` from a clean checkout was last run at commit `ba988ec`,
-on the ninth run's flow, and rebuilt both layouts unchanged; the current flow has not been
-run so. Each run is recorded in `runs/`.
+The figures come from `make signoff` run in one go from a clean checkout of commit
+`e700e17`, which rebuilt both levels and ran `signoff` and the own checks
+(`runs/2026-12-23-clean-signoff-trim-flow.rst`). Every figure of its sign-off reports
+equals that of the runs that first gave it: the tile's third build and the top's
+thirteenth sign-off run, which the rows name. The fault row comes from full `signoff`
+runs of both levels on that build at commit `6ebb123`, whose configurations add the
+faults. Each run is recorded in `runs/`.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -38,6 +40,7 @@ run so. Each run is recorded in `runs/`.
 | throughput | one 16x16xK product every K cycles, K = 16 to 256 | `cycles_per_k` 1.000 | workload run |
 | coverage | 90% of lines and branches | 100%, 100% at both levels | tile sign-off; `make test` |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 100% (no survivor) | `runs/2026-12-21-mutants.rst` |
+| design review faults | each RTL fault caught by the run that the review names | 11 of 11 (3 at the tile, 8 at the top) | `signoff` faults check; `doc/design_review.rst` |
 | tile sign-off | SIGNOFF PASS | **PASS**, 26 checks | `runs/2026-12-22-third-build.rst` |
 | tile setup, routed | met at SS with 5% OCV | +78.5 ps at SS | same |
 | tile hold, routed | met at SS and FF | +34.1 ps at SS, +14.8 ps at FF | `runs/2026-12-21-tile-scan-enable.rst` (the same figures again) |
@@ -73,8 +76,8 @@ both levels, the tile's flow through placement with the floorplan, supply and sc
 (`flow/scripts/check_floorplan.py`), the top's floorplan on the placed tile's views with
 its outline, pin, macro and channel check (`flow/scripts/check_top.py`), the four-state
 reset simulation, the scan shift simulation of the placed tile, the top's synthesis, and
-`signoff run --early` at both levels. It took 7.9 minutes on a clean clone with an
-empty HOME at commit `611aaed`.
+`signoff run --early` at both levels. It took 10.2 minutes on a clean clone with an
+empty HOME at commit `6ebb123`, beside a running build.
 
 Other targets:
 
@@ -94,10 +97,12 @@ stage whose scripts, settings or tile views changed loses its results and those 
 stages after it, and results whose inputs are unchanged are kept, whatever the files'
 dates. A stage that its stamps record as current is not handed to ORFS at all, whose own
 date rules once ran the tile's finishing stage again and rewrote its signed-off GDS. `make
-views` completed in one go on the signed-off top (thirteenth run). `make signoff` ran in one go on a fresh
-clone of commit `ba988ec` with no build folder: 204.6 minutes, both levels SIGNOFF PASS,
-every own check passed, and both GDS files, netlists and SPEFs came out the same as the
-signed-off ones, dates aside (`runs/2026-12-23-clean-signoff.rst`).
+views` completed in one go on the signed-off top (thirteenth run). `make signoff` ran in
+one go from a clean checkout of commit `e700e17` with an empty build folder: 4:10 h, both
+levels SIGNOFF PASS, every own check passed, and every recorded figure came out equal to
+the thirteenth run's (`runs/2026-12-23-clean-signoff-trim-flow.rst`). An earlier clean
+run on the ninth run's flow also matched its layouts byte for byte
+(`runs/2026-12-23-clean-signoff.rst`).
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 counts), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
@@ -134,9 +139,8 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
   router window) in both builds of the signed-off layout, at the same unchanged net. Each
   time the second attempt routed that net from its guide with 0 violations. The flow allows
   four attempts.
-- `make signoff` from a clean checkout was last run on the ninth run's flow (commit
-  `ba988ec`). The current flow, with the derate on the tile's view, the ECO's routing
-  sessions and the trim, has been run stage by stage in one build, not from a clean
-  checkout.
+- The clean rebuild of the current flow ran on a new machine, so its GDS, netlists and
+  SPEFs could not be compared byte for byte with the thirteenth run's. Its sign-off
+  figures and the top's four layout pictures are equal to that run's.
 - The locked planned sizes (44,000 cells for the tile and 20,000 for the top) are
   twice the requirements' estimates of 22,000 and 10,000; see `signoff/pending`.
