@@ -41,13 +41,13 @@ faults. Each run is recorded in `runs/`.
 | coverage | 90% of lines and branches | 100%, 100% at both levels | tile sign-off; `make test` |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 100% (no survivor) | `runs/2026-12-21-mutants.rst` |
 | design review faults | each RTL fault caught by the run that the review names | 11 of 11 (3 at the tile, 8 at the top) | `signoff` faults check; `doc/design_review.rst` |
-| tile sign-off | SIGNOFF PASS | **PASS**, 26 checks | `runs/2026-12-22-third-build.rst` |
+| tile sign-off | SIGNOFF PASS | **PASS**, 28 checks on the clean rebuild with the review faults (26 in the third build) | `runs/2026-12-22-third-build.rst` |
 | tile setup, routed | met at SS with 5% OCV | +78.5 ps at SS | same |
 | tile hold, routed | met at SS and FF | +34.1 ps at SS, +14.8 ps at FF | `runs/2026-12-21-tile-scan-enable.rst` (the same figures again) |
 | tile static IR drop | 1% of the 3% budget | 0.24% | same |
 | tile DRC, LVS, routing, slew | clean | clean | same |
 | tile utilization | 58% | 58.0% at the floorplan, 62.4% routed | `runs/2026-12-21-tile-route.rst`, top check |
-| top sign-off | SIGNOFF PASS | **PASS**, 29 checks passed (thirteenth run) | `runs/2026-12-23-threshold-trim.rst` |
+| top sign-off | SIGNOFF PASS | **PASS**, 31 checks on the clean rebuild with the review faults (29 in the thirteenth run) | `runs/2026-12-23-threshold-trim.rst` |
 | top setup, routed | met at SS with 5% OCV | met: +16.6 ps at SS, +218.3 ps at TT, +299.1 ps at FF | same |
 | top hold, routed | met at SS and FF | met: +22.7 ps at SS, +11.0 ps at TT, +3.1 ps at FF | same |
 | top pin slew, capacitance | at most 320 ps, Liberty's | met: worst 291.8 ps at SS, 11.7 fF | same |
