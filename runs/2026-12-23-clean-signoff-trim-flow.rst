@@ -28,14 +28,15 @@ own checks: reset, floorplan, scan shift, flat timing  32        21:16-21:48
 =====================================================  ========  ==========
 
 The tile took 51 minutes against 32 in the first clean run, and the ECO's second route
-attempt 30 against 21 to 25, because the design-review fault runs and a CI run shared
-the machine during those steps. Placement and routing results do not depend on the load,
+attempt 30 against 21 to 25, most likely because the design-review fault runs and a CI
+run shared the machine during those steps. Placement and routing results do not depend on the load,
 only on the thread counts, which the flow pins.
 
 What the flow printed
 ---------------------
 
-The ECO and the trim read the same figures as in the thirteenth run::
+The ECO's skew repair ended at the same worst port register skew (55.3 ps) as in the
+tenth to thirteenth builds, and the trim read the thirteenth run's figures again::
 
     Before the ECO: setup 45.6 ps, hold -20.4 ps, slew violations 56, capacitance violations 0
     Port register skew after round 2 (1 buffers): 840 port registers of clk, worst +55.3 ps
