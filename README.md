@@ -76,8 +76,8 @@ both levels, the tile's flow through placement with the floorplan, supply and sc
 (`flow/scripts/check_floorplan.py`), the top's floorplan on the placed tile's views with
 its outline, pin, macro and channel check (`flow/scripts/check_top.py`), the four-state
 reset simulation, the scan shift simulation of the placed tile, the top's synthesis, and
-`signoff run --early` at both levels. It took 10.2 minutes on a clean clone with an
-empty HOME at commit `6ebb123`, beside a running build.
+`signoff run --early` at both levels. It took 9.7 minutes on a clean clone with an
+empty HOME at commit `dda4b86`.
 
 Other targets:
 
