@@ -251,7 +251,10 @@ for two reasons:
 - 20 elements would need 160-bit rows, more than the 128-bit buffers, load beat and
   result beat, and ten SRAMs.
 
-The first synthesis records the tile's cell count against the 22,000 estimate.
+Synthesis gives the 4x4 tile 24,880 cells (3,014 um² of cell area), 13% over the 22,000
+estimate (see Cells and tile side). The array is the tile's only sizing parameter, and the
+two reasons above leave no other choice, so the tile stays at 4x4 and the outline grows
+with the measured tile instead.
 
 
 Units and pipeline
@@ -629,31 +632,67 @@ Outline and grid
 
 The outline is an L, a 3:2 bounding rectangle of width W = 1.5 H less its northeast
 quarter, which the vector unit occupies. We lay it on a grid of 6 columns by 4 rows of
-pitch p = t + c, where t is the tile side and c the channel. The first estimate is
-t = 67 um, c = 10 um, p = 77 um and W x H = 462 x 308 um.
+pitch p = t + c, where t is the tile side and c the channel.
+
+The outline is frozen with the RTL, at the measured tile (see Cells and tile side):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - item
+     - frozen value
+   * - tile side t
+     - 76.68 um (core 74.52 um square at 58% utilization, 1.08 um margin on each side)
+   * - channel c
+     - 10 um
+   * - pitch p = t + c
+     - 86.68 um
+   * - bounding rectangle W x H
+     - 6p x 4p = 520.08 x 346.72 um (180,322 um²)
+   * - notch (vector unit)
+     - x = 260.04 to 520.08 um, y = 173.36 to 346.72 um; inner corner at (3p, 2p) =
+       (260.04, 173.36) um
+   * - spine
+     - 106.6 um wide, from the southwest tiles' east edge (x = 163.37 um) to the
+       southeast tiles' west edge (x = 270.00 um), and 173.36 um high, from the south
+       edge to the notch
+   * - tile die area
+     - 76.68 x 76.68 um = 5,880 um²
+
+The southeast tiles stand flush with the core's east edge, 9.96 um east of their grid
+places, which widens the spine by that much. The locked limits hold this outline as goals:
+a die of at most 180,400 um² for the block and at most 5,900 um² for the tile.
+
+The plan started from a first estimate of t = 67 um, c = 10 um, p = 77 um and
+W x H = 462 x 308 um, with the inner corner at (231, 154) um. That estimate is kept here only
+as the starting point; the figures below use the frozen outline.
 
 Columns are numbered 0 to 5 from the west and rows 0 to 3 from the south. The northeast
 quarter (columns 3 to 5, rows 2 and 3) is outside the block, which leaves 18 places:
 
 - the spine, column 2 in rows 0 and 1, from the south edge up to the L's inner corner at
-  (231, 154) um, the centre of the bounding rectangle,
+  (260.04, 173.36) um, the centre of the bounding rectangle,
 - four tiles in the southwest quadrant, six in the southeast and six in the northwest.
 
 Spine
 -----
 
-The eight SRAMs (16.7 x 42 um each) stand in the spine in three columns of three places
-from the south edge up, 127 um of its 154 um height. One place stays empty. Stacked SRAMs
-stand 0.288 um (six M4 tracks) apart, because an upper SRAM's lowest pin lies 48 nm above
-its lower edge, too close to the obstruction of an SRAM abutted below. The
-westmost column is mirrored so that its pins face the middle column across a shared pin
-channel of about 12 um, and the east column faces a pin channel of about 15 um on the
-spine's east side. The three columns take 50 um of the 77 um spine width.
+The eight SRAMs (16.72 x 42 um each) stand in the spine in three columns from the south
+edge up: three each in the west and middle columns and two in the east column, up to
+y = 126.86 um of the spine's 173.36 um height. Stacked SRAMs stand 0.288 um (six M4
+tracks) apart, because an upper SRAM's lowest pin lies 48 nm above its lower edge, too
+close to the obstruction of an SRAM abutted below. The westmost column (x = 164.36 to
+181.08 um) is mirrored so that its pins face the middle column (x = 193.08 to 209.80 um)
+across a shared pin channel of 12 um. The east column (x = 209.80 to 226.52 um) stands
+back to back with the middle one and faces a pin channel of 43.5 um on the spine's east
+side. The three columns take 62.2 um of the 106.6 um spine width. (In the first estimate
+they took 50 of 77 um, with an east pin channel of about 15 um.)
 
 - Load and command port registers, the E2 capture registers and hold buffers sit in
   those pin channels, next to the macro pins.
-- The swap mux with its fan-out buffers and the D6 gather registers sit in the about
-  24 um left at the spine's north end, after the macro halo.
+- The swap mux with its fan-out buffers, the D6 gather registers and the result FIFO sit
+  in the north end of the spine, above the macro halo.
 
 Tiles and channels
 ------------------
@@ -727,22 +766,80 @@ Cells and tile side
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 20 40 40
 
    * - item
-     - estimate
+     - measured (frozen RTL, synthesis)
+     - first estimate
    * - tile
-     - 22,000 cells, about 2,600 um² of cell area
+     - 24,880 cells, 3,014 um² of cell area
+     - 22,000 cells, about 2,600 um²
    * - top
-     - 10,000 cells of its own
+     - 14,926 cells of its own, 2,287 um² of cell area
+     - 10,000 cells
    * - slice
+     - 16 · 24,880 + 14,926 = 413,006 cells
      - 16 · 22,000 + 10,000 = 362,000 cells
    * - SRAM
+     - 8 · 702 um² = 5,618 um² (16.72 x 42.00 um each)
      - 8 · 702 um² = 5,620 um²
 
-At 58% utilization the tile needs 2,600 / 0.58 ≈ 4,480 um², a side of t = 67 um. If the
-first synthesis gives a different cell count, t scales with its square root, and the
-pitch and outline follow. The outline joins the locked limits at RTL freeze.
+The counts are those of the synthesis reports of each level (Yosys statistics), standard
+cells only: the top's count leaves out its 16 tile instances and 8 SRAM macros. The
+specification's figures are these measured ones; the first estimates, which set the plan's
+outline, are kept beside them.
+
+The tile side follows from the tile's cells after the scan swap, which replaces each flop
+by its scan flop: 3,219.7 um² at 58% utilization need a core of 74.52 um square (276 rows),
+and 1.08 um margins on each side give t = 76.68 um. At the first estimate, 2,600 / 0.58 ≈
+4,480 um² gave t = 67 um. The outline that follows from t is in Outline and grid.
+
+The top's 4,926 cells over its estimate lie mostly in the gather and the network, which
+hold 10,958 of its cells, more than the whole estimate:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 15 45
+
+   * - unit
+     - cells
+     - registers
+     - largest parts
+   * - ``u_gather``
+     - 6,654
+     - 2,223
+     - the result FIFO's 15 rows of 128 bits (1,920 registers) with its read mux, the
+       128-bit D6 gather register and the 128-bit ``res_data`` register
+   * - ``u_network``
+     - 4,304
+     - 1,418
+     - the E3 operand registers of the 16 tiles (``op_x`` and ``op_y``, 1,024), the E2
+       capture registers (256), the swap mux and the drain requests
+   * - ``u_sram_*`` (8)
+     - 1,344
+     - 592
+     - the address registers (64) and the 512 read-data registers beside the macros
+   * - ``u_load``
+     - 1,313
+     - 553
+     - the load slots (512 registers)
+   * - ``u_ring``
+     - 739
+     - 233
+     - the ring node, seed transfer and synchronizers
+   * - ``u_sequencer``
+     - 428
+     - 83
+     - the command slots and counters
+   * - top level
+     - 144
+     - 49
+     - the reset synchronizers, clock gates and glue
+
+The register file of the FIFO alone is 1,920 of the 14,926 cells, and each register brings
+its share of the 15-way read mux and enable logic. The estimate did not itemize the units,
+so the table gives no per-unit excess. No function was added or removed to reach either
+figure.
 
 Channels
 --------
@@ -752,16 +849,16 @@ hold.
 
 - Each tile needs 72 channel registers (64 operand bits, 3 update controls and 5 drain
   request bits), about 26 um² of scan flops. The channel at y ≈ p serves ten tiles over
-  385 um. With 1 um keep-outs each side its 8 um of rows hold about 3,100 um², and the
-  registers plus twice their area in repeaters and hold buffers fill about 25%.
-  The channel at y ≈ 3p serves six tiles over 231 um at the same density.
+  5p = 433 um. With 1 um keep-outs each side its 8 um of rows hold about 3,470 um², and
+  the registers plus twice their area in repeaters and hold buffers fill about 22%.
+  The channel at y ≈ 3p serves six tiles over 3p = 260 um at the same density. (At the
+  first estimate: 385 and 231 um, about 25%.)
 - The FIFO holds the 1,920 flops of its 15 rows (about 700 um²), the read mux (about
   190 um²) and the ``res_data`` register. With the estimated 77 um spine its north end
   would have been too full, so the plan first put the FIFO in a strip under the notch.
-- As placed, the tile is 76.68 um square, so p = 86.68 um and the bounding rectangle
-  is 520.1 x 346.7 um. The southeast tiles sit flush with the east edge, which leaves
-  the spine 97 um wide. Its north end (107 x 47 um of rows, 4,835 um²) then holds the
-  FIFO, the swap mux and the gather registers at 20.3% utilization after placement.
+- At the frozen outline (t = 76.68 um, p = 86.68 um) the spine is 106.6 um wide. Its
+  north end (107 x 47 um of rows, 4,835 um²) holds the FIFO, the swap mux and the gather
+  registers at 20.3% utilization after placement.
 
 Timing budgets
 --------------
@@ -819,9 +916,10 @@ an estimate until a slow-corner view exists.
 Vt mix
 ------
 
-SLVT cells must stay at or below 28% of all cells. The tile is 97% of the slice, so we
-hold each level to 28% of its own cells (6,160 per tile, 2,800 in the top), and the sum
-then meets the limit. The accumulator loop is the main user, and repair swaps to SLVT
+SLVT cells must stay at or below 28% of all cells. The tiles hold 96% of the slice's cells
+(16 · 24,880 of 413,006 at synthesis), so we hold each level to 28% of its own cells
+(6,966 per tile and 4,179 in the top at the measured sizes; 6,160 and 2,800 at the first
+estimate), and the sum then meets the limit. The accumulator loop is the main user, and repair swaps to SLVT
 only cells on paths that fail at RVT or LVT.
 
 
