@@ -68,18 +68,11 @@ top-route: top-grt
 TOP_ECO ?= 1
 TOP_ECO_DONE = $(TOP_RESULTS)/5_4_eco.done
 
-# The ECO's routing runs in sessions of its own (eco_route.tcl), up to four: an attempt that stops at a
-# pin without an access point lists that pin's net in 5_4_eco_reroute.txt and fails, and the next one
-# starts from the same database with that net's wire removed too. Any other failure ends the ECO.
-TOP_ECO_REROUTE = $(TOP_RESULTS)/5_4_eco_reroute.txt
-TOP_ECO_ROUTE = rm -f $(TOP_ECO_REROUTE) && touch $(TOP_ECO_REROUTE) && \
-	for attempt in 1 2 3 4; do \
-	    listed=$$(wc -l < $(TOP_ECO_REROUTE)); \
-	    if $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco_route.tcl \
-	        RUN_LOG_NAME_STEM=5_4_eco_route_$$attempt; then routed=1; break; fi; \
-	    if [ $$(wc -l < $(TOP_ECO_REROUTE)) -le $$listed ]; then break; fi; \
-	    echo "ECO route attempt $$attempt stopped at a pin without an access point; trying again."; \
-	done && [ "$$routed" = 1 ]
+# The ECO's routing runs in a session of its own (eco_route.tcl), once. Wires that the router cut inside
+# a pin are found first and routed again from their guides (split_pins.tcl), and any stop of the router
+# fails the stage.
+TOP_ECO_ROUTE = $(TOP_FLOW) NUM_CORES=$(TOP_ROUTE_CORES) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/eco_route.tcl \
+	RUN_LOG_NAME_STEM=5_4_eco_route
 
 top-eco: top-route
 	$(TOP_STAMPS) sync

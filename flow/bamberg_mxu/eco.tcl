@@ -164,8 +164,8 @@ dict for {name members} $after {
 }
 utl::report "Changed nets whose wires were removed: $destroyed"
 
-# The routing runs in a session of its own on this database (eco_route.tcl), so that an attempt that
-# stops can be made again from the same start.
+# The routing runs in a session of its own on this database (eco_route.tcl), so that the router does
+# not start from the copy of the design that an earlier call in this session left it.
 set channel [open $::env(RESULTS_DIR)/5_4_eco_changed.txt w]
 puts $channel $changed
 close $channel

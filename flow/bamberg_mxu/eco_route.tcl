@@ -1,7 +1,6 @@
 # ROUTING OF THE ECO
 # Routes the database that eco.tcl wrote after its repairs, in a session of its own: the router keeps
-# its own copy of the design from one call to the next in a session, so an attempt that stopped on an
-# error is made again in a new session from the same database (flow/bamberg_mxu.mk).
+# its own copy of the design from one call to the next in a session.
 # Only the changed nets lost their wires, and the router works around the rest, as the flow's own
 # route does after antenna repair. On the routed tile, 36 new buffers routed so in 13 minutes on four
 # threads with no violation left (the tile's whole route takes 51 minutes on eight). Should the
@@ -9,12 +8,10 @@
 # A note on an earlier version: the ECO then ran extract_parasitics in its session before routing, and
 # the router then routed every net again over its old wires (509,000 violations after the first
 # iteration); the extraction runs in a session of its own (eco_extract.tcl).
-# An incremental route once stopped in its third iteration with "Pin u_gather/res_data\[127\]$_DFF_P_/D
-# does not have access point" (DRT-1231). That pin's net was unchanged and kept its old wire, and the
-# router stops when a net's wire reaches one of its pins inside a router window that holds none of that
-# pin's access points. The net of such a pin is added to 5_4_eco_reroute.txt and this session fails;
-# the next attempt removes the wires of every net in that list too, so they are routed from their
-# guides.
+# Unchanged wires that the flow's router cut inside a pin of their own net stop an incremental route
+# with DRT-1231 (split_pins.tcl says why). Earlier builds routed again, in a second session, the one
+# net that the first session stopped at. Those nets are now found before the route and routed again
+# from their guides, and any stop of the router fails the ECO.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_placed.odb 5_route.sdc
 source $::env(TOP_SCRIPTS)/layer_rc.tcl
@@ -24,33 +21,34 @@ set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
 source $::env(TOP_SDC)
 
-proc read_words {file} {
-  if {![file readable $file]} {
-    utl::error FLW 356 "The ECO's file $file is missing."
-  }
-  set channel [open $file]
-  set words [read $channel]
-  close $channel
-  return $words
+set changed_file $::env(RESULTS_DIR)/5_4_eco_changed.txt
+if {![file readable $changed_file]} {
+  utl::error FLW 356 "The ECO's file $changed_file is missing."
 }
-set changed [string trim [read_words $::env(RESULTS_DIR)/5_4_eco_changed.txt]]
+set channel [open $changed_file]
+set changed [string trim [read $channel]]
+close $channel
 if {![string is integer -strict $changed]} {
   utl::error FLW 357 "5_4_eco_changed.txt holds no count of changed nets: '$changed'."
 }
 
-# NETS ROUTED AGAIN IN FULL
-set reroute_file $::env(RESULTS_DIR)/5_4_eco_reroute.txt
-set reroute [read_words $reroute_file]
-foreach name $reroute {
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 354 "Net $name of 5_4_eco_reroute.txt is not in the design."
-  }
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# NETS CUT INSIDE A PIN
+# Their wires are removed, so that the router routes them from their guides.
+source $::env(TOP_SCRIPTS)/split_pins.tcl
+set reroute {}
+foreach cut [split_pins::find $block] {
+  lassign $cut name pin x y layer
+  utl::report [format "Wire of %s cut inside pin %s at (%.3f, %.3f) um on %s; routed again from its guide" \
+    $name $pin [expr {$x / 1000.0}] [expr {$y / 1000.0}] $layer]
+  if {$name ni $reroute} {
+    lappend reroute $name
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
   }
 }
-utl::report "Unchanged nets routed again in full after an earlier attempt: [llength $reroute]"
+utl::report "Unchanged nets routed again from their guides, their wires cut inside a pin: [llength $reroute]"
 
 proc route_args {report} {
   set args [list -output_drc $report -verbose 1]
@@ -75,35 +73,13 @@ proc route_violations {report} {
   return $count
 }
 
-# One call of the router. A stop on a pin without an access point adds that pin's net to the list and
-# fails the session; any other error fails it as it is.
-proc route_eco {report reroute_file} {
-  if {![catch {tee -variable output [list detailed_route {*}[route_args $report]]} message]} {
-    return
-  }
-  if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-    error $message
-  }
-  set slash [string last / $pin]
-  set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} {
-    utl::error FLW 358 "The router stopped at $pin, whose instance is not in the design."
-  }
-  set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    utl::error FLW 359 "The router stopped at $pin, which is no connected pin."
-  }
-  set name [[$iterm getNet] getName]
-  set channel [open $reroute_file a]
-  puts $channel $name
-  close $channel
-  utl::error FLW 355 "The router stopped at $pin, which had no access point in a router window;\
-    its net $name is routed again in full in the next attempt."
+proc route_eco {report} {
+  detailed_route {*}[route_args $report]
 }
 
 if {$changed > 0 || [llength $reroute] > 0} {
   set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
-  route_eco $report $reroute_file
+  route_eco $report
   set left [route_violations $report]
   utl::report "Violations after the incremental route: $left"
   if {$left > 0} {
@@ -118,7 +94,7 @@ if {$changed > 0 || [llength $reroute] > 0} {
       }
     }
     utl::report "Signal nets routed again from their guides: $destroyed"
-    route_eco $report $reroute_file
+    route_eco $report
     utl::report "Violations after the full route: [route_violations $report]"
   }
 }
