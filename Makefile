@@ -49,20 +49,21 @@ lint:
 # Every level is rebuilt to GDS and judged by signoff in full, the tile first, because the top's
 # levels check reads the tile's run. The project's own checks follow on the routed netlists.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_OPTIONS ?=
 
-.PHONY: signoff signoff-mxu_tile signoff-bamberg_mxu own-checks views
+.PHONY: signoff signoff-mxu_tile signoff-bamberg_mxu own-checks views release
 
 signoff: signoff-mxu_tile signoff-bamberg_mxu own-checks
 
 signoff-mxu_tile: tile-views
-	$(SIGNOFF) run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/mxu_tile
+	$(SIGNOFF) run signoff/mxu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/mxu_tile
 
 signoff-bamberg_mxu: top-final signoff-mxu_tile
-	$(SIGNOFF) run signoff/bamberg_mxu.toml -j $(SIGNOFF_JOBS) --out build/signoff/bamberg_mxu
+	$(SIGNOFF) run signoff/bamberg_mxu.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) --out build/signoff/bamberg_mxu
 
 own-checks: signoff-bamberg_mxu
 	$(MAKE) reset-xcheck tile-check top-check scan-shift-tile scan-shift-top
-	$(MAKE) flat-timing FLAT_OPTIONS=--require-met
+	$(MAKE) flat-timing FLAT_OPTIONS="--require-met --jobs 3"
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, the routed netlist, the SPEF of the final extraction and the

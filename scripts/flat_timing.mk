@@ -8,6 +8,8 @@ PYTHON ?= python3
 # Both levels come from their sign-off runs, the routed netlist and the extracted SPEF of each corner.
 FLAT_TOP ?= $(FLAT_ROOT)/build/signoff/bamberg_mxu
 FLAT_TILE ?= $(FLAT_ROOT)/build/signoff/mxu_tile
+FLAT_TOP_SPEF_TT ?= $(FLAT_TOP)/parasitics/TT.spef
+FLAT_TILE_SPEF_TT ?= $(FLAT_TILE)/parasitics/TT.spef
 FLAT_OUT ?= $(FLAT_ROOT)/build/flat/report
 FLAT_OPTIONS ?=
 
@@ -15,9 +17,11 @@ flat-timing:
 	FLOW_HOME=$(FLOW_HOME) $(PYTHON) $(FLAT_ROOT)/scripts/flat_timing.py \
 	    --top-netlist $(FLAT_TOP)/layout/final.v \
 	    --top-spef-ss $(FLAT_TOP)/parasitics/SS.spef \
+	    --top-spef-tt $(FLAT_TOP_SPEF_TT) \
 	    --top-spef-ff $(FLAT_TOP)/parasitics/FF.spef \
 	    --tile-netlist $(FLAT_TILE)/layout/final.v \
 	    --tile-spef-ss $(FLAT_TILE)/parasitics/SS.spef \
+	    --tile-spef-tt $(FLAT_TILE_SPEF_TT) \
 	    --tile-spef-ff $(FLAT_TILE)/parasitics/FF.spef \
 	    --sdc $(FLAT_ROOT)/constraints/bamberg_mxu.func.sdc \
 	    --out $(FLAT_OUT) $(FLAT_OPTIONS)

@@ -16,9 +16,12 @@ GROUPS = ("operand", "drain")
 SCOPES = ("top", "tile", "all")
 SPEF_MISMATCH = re.compile(r"^Warning \d+: .*\.spef line \d+, .* not found\.$")
 
-# The slow corner gives setup and hold, the fast corner hold only.
-CORNERS = {"SS": ("max", "min"), "FF": ("min",)}
-CORNER_LISTS = {"SS": "WC_NLDM_LIB_FILES_T", "FF": "BC_NLDM_LIB_FILES_T"}
+# The slow corner gives setup and hold, the fast corner hold only, the typical corner clock arrival only.
+CORNERS = {"SS": ("max", "min"), "TT": (), "FF": ("min",)}
+CORNER_LISTS = {"SS": "WC_NLDM_LIB_FILES_T", "TT": "TC_NLDM_LIB_FILES_T", "FF": "BC_NLDM_LIB_FILES_T"}
+
+# Register scopes that must be found on each clock. The tile has no ring_clk port.
+CLOCKS = {"clk": ("top", "tile", "all"), "ring_clk": ("top", "all")}
 COLUMNS = [
     ("operand_setup_ns", "operand", "SS", "max"),
     ("drain_setup_ns", "drain", "SS", "max"),
@@ -27,6 +30,7 @@ COLUMNS = [
     ("operand_hold_ff_ns", "operand", "FF", "min"),
     ("drain_hold_ff_ns", "drain", "FF", "min"),
 ]
+OUTPUTS = ("flat_timing.txt", "flat_timing.csv", "instance_slack.txt", "instance_slack.csv", "clock_insertion.txt")
 
 
 class FlatError(Exception):
@@ -72,6 +76,7 @@ def run_corner(arguments, corner, libraries, instances, log):
         "FLAT_CORNER": corner,
         "FLAT_SIDES": " ".join(CORNERS[corner]),
         "FLAT_INSTANCES": " ".join(instances),
+        "FLAT_CLOCKS": " ".join(CLOCKS),
         "FLAT_LIBERTY": " ".join(libraries),
         "FLAT_MACRO_LIBERTY": " ".join(str(path) for path in arguments.macro_lib),
         "FLAT_TOP_NETLIST": str(arguments.top_netlist),
@@ -88,8 +93,36 @@ def run_corner(arguments, corner, libraries, instances, log):
     return process, handle
 
 
+def run_sessions(arguments, libraries, instances):
+    waiting = list(CORNERS)
+    running = {}
+    finished = {}
+    try:
+        while waiting or running:
+            while waiting and len(running) < arguments.jobs:
+                corner = waiting.pop(0)
+                log = arguments.out / f"sta_{corner}.log"
+                process, handle = run_corner(arguments, corner, libraries[corner], instances, log)
+                running[corner] = (log, process, handle, time.monotonic() + arguments.timeout)
+            time.sleep(2)
+            for corner, (log, process, handle, deadline) in list(running.items()):
+                if process.poll() is not None:
+                    handle.close()
+                    finished[corner] = (log, process.returncode)
+                    del running[corner]
+                elif time.monotonic() > deadline:
+                    raise FlatError(f"{corner}: sta did not finish in {arguments.timeout} s, see {log}")
+    finally:
+        for log, process, handle, deadline in running.values():
+            os.killpg(process.pid, 9)
+            process.wait()
+            handle.close()
+    return {corner: finished[corner] for corner in CORNERS}
+
+
 def parse_session(corner, log, instances, sdc):
     figures = {"paths": {}, "worst": {}, "clock": {}, "annotation": None, "mismatches": [], "sdc": []}
+    started = False
     ended = False
     for line in log.read_text(errors="replace").splitlines():
         if SPEF_MISMATCH.match(line):
@@ -106,6 +139,7 @@ def parse_session(corner, log, instances, sdc):
             if kind == "corner":
                 if fields[1] != corner:
                     raise ValueError
+                started = True
             elif kind == "tiles":
                 if int(fields[1]) != len(instances):
                     raise ValueError
@@ -121,20 +155,21 @@ def parse_session(corner, log, instances, sdc):
                     raise ValueError
                 figures["worst"][fields[1]] = path_fields(fields[2:])
             elif kind == "clock":
-                if fields[1] not in SCOPES:
+                clock, scope = fields[1:3]
+                if clock not in CLOCKS or scope not in SCOPES:
                     raise ValueError
-                count = int(fields[2])
-                values = [float(value) for value in fields[3:7]] if count else None
-                if count and len(values) != 4:
+                count = int(fields[3])
+                values = [float(value) for value in fields[4:]]
+                if len(values) != (4 if count else 0):
                     raise ValueError
-                figures["clock"][fields[1]] = (count, values)
+                figures["clock"][(clock, scope)] = (count, values or None)
             elif kind == "end":
                 ended = True
             else:
                 raise ValueError
         except (ValueError, IndexError):
             raise FlatError(f"{corner}: line of sta output not understood: {line!r}")
-    if not ended:
+    if not started or not ended:
         raise FlatError(f"{corner}: sta stopped before the end of the script, see {log}")
     return figures
 
@@ -172,11 +207,13 @@ def check_complete(corner, figures, instances):
     for side in CORNERS[corner]:
         if figures["worst"].get(side) is None:
             problems.append(f"{corner}: no worst {side} path")
-    for scope in SCOPES:
-        if scope not in figures["clock"]:
-            problems.append(f"{corner}: no clock figures for {scope} registers")
-        elif figures["clock"][scope][0] == 0:
-            problems.append(f"{corner}: no {scope} registers on clk")
+    for clock, required in CLOCKS.items():
+        for scope in SCOPES:
+            registers = "registers" if scope == "all" else f"{scope} registers"
+            if (clock, scope) not in figures["clock"]:
+                problems.append(f"{corner}: no {clock} figures for {registers}")
+            elif scope in required and figures["clock"][(clock, scope)][0] == 0:
+                problems.append(f"{corner}: no {registers} on {clock}")
     return problems
 
 
@@ -184,15 +221,47 @@ def mark(slack):
     return "MISS" if slack < 0 else ""
 
 
+def spef_files(arguments, level):
+    return ", ".join(f"{getattr(arguments, level + '_spef_' + corner.lower())} ({corner})" for corner in CORNERS)
+
+
+def sources(arguments):
+    return [
+        f"top netlist      {arguments.top_netlist}",
+        f"top SPEF         {spef_files(arguments, 'top')}",
+        f"tile netlist     {arguments.tile_netlist}",
+        f"tile SPEF        {spef_files(arguments, 'tile')}",
+        f"constraints      {arguments.sdc}",
+    ]
+
+
+def generated(arguments):
+    return (f"Generated by scripts/flat_timing.py from the netlists {arguments.top_netlist} (bamberg_mxu) and "
+            f"{arguments.tile_netlist} (mxu_tile); do not edit.")
+
+
+def figure(group, corner, side):
+    return f"{group}_{'setup' if side == 'max' else 'hold'}_{corner.lower()}"
+
+
+def clock_table(results, clock):
+    lines = [f"{'corner':<8}{'registers':<10}{'count':>8}{'mean':>10}{'min':>10}{'max':>10}{'skew':>10}"]
+    for corner in CORNERS:
+        for scope in SCOPES:
+            count, values = results[corner]["clock"][(clock, scope)]
+            if count:
+                mean, low, high, skew = values
+                lines.append(f"{corner:<8}{scope:<10}{count:>8}{mean:>10.4f}{low:>10.4f}{high:>10.4f}{skew:>10.4f}")
+            else:
+                lines.append(f"{corner:<8}{scope:<10}{count:>8}" + f"{'-':>10}" * 4)
+    return lines
+
+
 def write_report(arguments, instances, results):
     misses = []
     lines = ["Flat timing of bamberg_mxu", ""]
+    lines += sources(arguments)
     lines += [
-        f"top netlist      {arguments.top_netlist}",
-        f"top SPEF         {arguments.top_spef_ss} (SS), {arguments.top_spef_ff} (FF)",
-        f"tile netlist     {arguments.tile_netlist}",
-        f"tile SPEF        {arguments.tile_spef_ss} (SS), {arguments.tile_spef_ff} (FF)",
-        f"constraints      {arguments.sdc}",
         "",
         "TILE BOUNDARY SLACK (ns)",
         "",
@@ -226,18 +295,15 @@ def write_report(arguments, instances, results):
             if slack < 0:
                 misses.append(f"worst {check} {corner} {slack:.4f} ns")
 
-    lines += ["", "CLOCK clk (ns)", "",
-              f"{'corner':<8}{'registers':<10}{'count':>8}{'mean':>10}{'min':>10}{'max':>10}{'skew':>10}"]
-    for corner in CORNERS:
-        for scope in SCOPES:
-            count, (mean, low, high, skew) = results[corner]["clock"][scope]
-            lines.append(f"{corner:<8}{scope:<10}{count:>8}{mean:>10.4f}{low:>10.4f}{high:>10.4f}{skew:>10.4f}")
+    for clock in CLOCKS:
+        lines += ["", f"CLOCK {clock} (ns)", ""] + clock_table(results, clock)
     lines += [
         "",
-        "Arrival is the midpoint of the early and late arrival of the rising clk edge at a register's",
-        "clock pin, derates included, counted from the clk port. SRAM clock pins are left out. The port",
-        "budgets of the SDC count from the mean arrival over every register of the flat design, the",
-        "tiles' included, so port paths differ slightly from the top's own timing run.",
+        "Arrival is the midpoint of the early and late arrival of the clock's rising edge at a register's",
+        "clock pin, derates included, counted from the clock's port. SRAM clock pins are left out. The",
+        "tile has no ring_clk. The port budgets of the SDC count from the mean arrival over every register",
+        "of the flat design, the tiles' included, so port paths differ slightly from the top's own timing",
+        "run.",
     ]
     for corner in CORNERS:
         floating = results[corner]["annotation"][0]
@@ -252,6 +318,69 @@ def write_report(arguments, instances, results):
     return misses
 
 
+def write_instance_slack(arguments, instances, results):
+    names = [figure(group, corner, side) for _, group, corner, side in COLUMNS]
+    lines = [generated(arguments), ""] + sources(arguments)
+    lines += [
+        "",
+        "Slack in ns, negative where the path misses. Operand paths run from u_network into the tile,",
+        "drain paths from the tile to u_gather. Setup is timed at SS, hold at SS and FF.",
+        "",
+        "SLACK (ns)",
+        "",
+        f"{'instance':<12}" + "".join(f"{name:>18}" for name in names),
+    ]
+    rows = []
+    for instance in instances:
+        row = {"instance": instance}
+        text = f"{instance:<12}"
+        for name, (_, group, corner, side) in zip(names, COLUMNS):
+            slack, start, end = results[corner]["paths"][(instance, group, side)]
+            row.update({f"{name}_ns": f"{slack:.4f}", f"{name}_startpoint": start, f"{name}_endpoint": end})
+            text += f"{slack:>18.4f}"
+        rows.append(row)
+        lines.append(text)
+
+    lines += ["", "WORST ENDPOINTS", "", f"{'instance':<12}{'figure':<20}{'slack_ns':>10}  startpoint -> endpoint"]
+    for instance in instances:
+        for name, (_, group, corner, side) in zip(names, COLUMNS):
+            slack, start, end = results[corner]["paths"][(instance, group, side)]
+            lines.append(f"{instance:<12}{name:<20}{slack:>10.4f}  {start} -> {end}")
+
+    out = Path(arguments.out)
+    (out / "instance_slack.txt").write_text("\n".join(lines) + "\n")
+    fields = ["instance"] + [f"{name}_{part}" for name in names for part in ("ns", "startpoint", "endpoint")]
+    with (out / "instance_slack.csv").open("w", newline="") as handle:
+        handle.write(f"# {generated(arguments)}\n")
+        writer = csv.DictWriter(handle, fieldnames=fields)
+        writer.writeheader()
+        writer.writerows(rows)
+
+
+def write_clock_insertion(arguments, results):
+    lines = [generated(arguments), ""] + sources(arguments)
+    lines += [
+        "",
+        "Insertion delay in ns: the arrival of the clock's rising edge at a register's clock pin, counted",
+        "from the clock's port, midway between early and late arrival, derates included. Registers inside",
+        "the 16 tiles count as tile registers. SRAM clock pins are left out. The tile has no ring_clk.",
+        "",
+        f"{'clock':<10}{'corner':<8}{'registers':<10}{'count':>8}{'min':>10}{'mean':>10}{'max':>10}",
+    ]
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            for scope in SCOPES:
+                count, values = results[corner]["clock"][(clock, scope)]
+                text = f"{clock:<10}{corner:<8}{scope:<10}{count:>8}"
+                if count:
+                    mean, low, high, skew = values
+                    text += f"{low:>10.4f}{mean:>10.4f}{high:>10.4f}"
+                else:
+                    text += f"{'-':>10}" * 3
+                lines.append(text)
+    (Path(arguments.out) / "clock_insertion.txt").write_text("\n".join(lines) + "\n")
+
+
 def summary(results, instances, misses):
     print("flat timing of bamberg_mxu (ns)")
     for name, group, corner, side in COLUMNS:
@@ -263,9 +392,11 @@ def summary(results, instances, misses):
             slack = results[corner]["worst"][side][0]
             check = "setup" if side == "max" else "hold"
             print(f"  {'design ' + check + ' ' + corner:<20}{slack:>9.4f} {mark(slack)}")
-    for corner in CORNERS:
-        count, (mean, low, high, skew) = results[corner]["clock"]["all"]
-        print(f"  clk {corner}: {count} registers, insertion {mean:.4f} mean, {low:.4f} to {high:.4f}, skew {skew:.4f}")
+    for clock in CLOCKS:
+        for corner in CORNERS:
+            count, (mean, low, high, skew) = results[corner]["clock"][(clock, "all")]
+            print(f"  {clock} {corner}: {count} registers, insertion {mean:.4f} mean, {low:.4f} to {high:.4f}, "
+                  f"skew {skew:.4f}")
     print(f"  {len(misses)} figures miss" if misses else "  every figure met")
 
 
@@ -275,25 +406,30 @@ def main():
     parser = argparse.ArgumentParser(description="Time bamberg_mxu flat, with every tile instance in place.")
     parser.add_argument("--top-netlist", type=Path, required=True)
     parser.add_argument("--top-spef-ss", type=Path, required=True)
+    parser.add_argument("--top-spef-tt", type=Path, required=True)
     parser.add_argument("--top-spef-ff", type=Path, required=True)
     parser.add_argument("--tile-netlist", type=Path, required=True)
     parser.add_argument("--tile-spef-ss", type=Path, required=True)
+    parser.add_argument("--tile-spef-tt", type=Path, required=True)
     parser.add_argument("--tile-spef-ff", type=Path, required=True)
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints/bamberg_mxu.func.sdc")
     parser.add_argument("--macro-lib", type=Path, action="append",
-                        help="Liberty of a macro, read at both corners (default: fakeram_256x64)")
-    parser.add_argument("--out", type=Path, required=True, help="folder for the report, the CSV and the logs")
+                        help="Liberty of a macro, read at every corner (default: fakeram_256x64)")
+    parser.add_argument("--out", type=Path, required=True, help="folder for the reports, the CSVs and the logs")
     parser.add_argument("--sta", default="sta")
+    parser.add_argument("--jobs", type=int, default=1, help="sta sessions run at once, one thread each")
     parser.add_argument("--timeout", type=int, default=3600, help="limit for each sta session in seconds")
     parser.add_argument("--require-met", action="store_true", help="exit 1 when any slack is negative")
     arguments = parser.parse_args()
+    if arguments.jobs < 1:
+        parser.error("--jobs must be 1 or more")
     if not arguments.macro_lib:
         arguments.macro_lib = [platform / "lib/NLDM/fakeram_256x64.lib"]
     instances = [f"u_tile_{index}" for index in range(TILE_COUNT)]
 
     try:
-        for name in ("top_netlist", "top_spef_ss", "top_spef_ff", "tile_netlist", "tile_spef_ss",
-                     "tile_spef_ff", "sdc"):
+        for name in ("top_netlist", "top_spef_ss", "top_spef_tt", "top_spef_ff", "tile_netlist", "tile_spef_ss",
+                     "tile_spef_tt", "tile_spef_ff", "sdc"):
             setattr(arguments, name, getattr(arguments, name).resolve())
             require_file(getattr(arguments, name), name.replace("_", " "))
         for path in arguments.macro_lib:
@@ -302,51 +438,37 @@ def main():
             raise FlatError(f"{arguments.sta} not found")
         arguments.out = arguments.out.resolve()
         arguments.out.mkdir(parents=True, exist_ok=True)
-        for stale in ("flat_timing.txt", "flat_timing.csv"):
+        for stale in OUTPUTS:
             (arguments.out / stale).unlink(missing_ok=True)
 
         flavours = netlist_flavours([arguments.top_netlist, arguments.tile_netlist])
         libraries = {corner: kit_libraries(platform, corner, flavours) for corner in CORNERS}
-        sessions = {}
-        for corner in CORNERS:
-            log = arguments.out / f"sta_{corner}.log"
-            sessions[corner] = (log, *run_corner(arguments, corner, libraries[corner], instances, log))
+        sessions = run_sessions(arguments, libraries, instances)
 
-        # Both corners run side by side, one thread each.
-        deadline = time.monotonic() + arguments.timeout
         problems = []
-        for corner, (log, process, handle) in sessions.items():
-            try:
-                code = process.wait(timeout=max(1, deadline - time.monotonic()))
-            except subprocess.TimeoutExpired:
-                for other_log, other, other_handle in sessions.values():
-                    if other.poll() is None:
-                        os.killpg(other.pid, 9)
-                        other.wait()
-                raise FlatError(f"sta did not finish in {arguments.timeout} s, see {log}")
-            finally:
-                handle.close()
-            if code != 0:
-                problems.append(f"{corner}: sta exited with {code}, see {log}")
-
         results = {}
-        for corner, (log, process, handle) in sessions.items():
-            if process.returncode != 0:
+        for corner, (log, code) in sessions.items():
+            if code != 0:
                 errors = [line for line in log.read_text(errors="replace").splitlines()
                           if line.startswith("Error")]
+                problems.append(f"{corner}: sta exited with {code}, see {log}")
                 problems += [f"{corner}: {line}" for line in errors[:5]]
                 continue
             results[corner] = parse_session(corner, log, instances, arguments.sdc)
             problems += check_complete(corner, results[corner], instances)
         if problems:
             raise FlatError("\n  ".join(problems))
+
+        misses = write_report(arguments, instances, results)
+        write_instance_slack(arguments, instances, results)
+        write_clock_insertion(arguments, results)
     except (FlatError, OSError) as error:
         print(f"flat_timing: FAIL, {error}", file=sys.stderr)
         return 1
 
-    misses = write_report(arguments, instances, results)
     summary(results, instances, misses)
-    print(f"  report in {arguments.out / 'flat_timing.txt'}")
+    for name in ("flat_timing.txt", "instance_slack.txt", "clock_insertion.txt"):
+        print(f"  {name} in {arguments.out}")
     if misses and arguments.require_met:
         print("flat_timing: FAIL, negative slack with --require-met", file=sys.stderr)
         return 1

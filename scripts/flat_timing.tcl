@@ -94,23 +94,34 @@ foreach instance $instances {
 foreach side $sides { emit worst $side {*}[worst_path $side] }
 
 # CLOCK ARRIVAL
-# Each register's arrival is the midpoint of the early and late arrival of the rising clk edge at its
-# clock pin, measured from the clk port. SRAM clock pins are left out.
-set arrivals {top {} tile {}}
-foreach pin [all_registers -clock clk -clock_pins] {
-  if {[get_property [$pin instance] ref_name] in $macro_cells} continue
-  set early [sta::time_ui_sta [get_property $pin arrival_min_rise]]
-  set late [sta::time_ui_sta [get_property $pin arrival_max_rise]]
-  set scope [expr {[lindex [split [get_full_name $pin] /] 0] in $instances ? "tile" : "top"}]
-  dict lappend arrivals $scope [expr {($early + $late) / 2}]
-}
-dict set arrivals all [concat [dict get $arrivals top] [dict get $arrivals tile]]
-dict for {scope values} $arrivals {
-  if {![llength $values]} { emit clock $scope 0; continue }
-  set low [tcl::mathfunc::min {*}$values]
-  set high [tcl::mathfunc::max {*}$values]
-  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-  emit clock $scope [llength $values] [ns $mean] [ns $low] [ns $high] [ns [expr {$high - $low}]]
+# Each register's arrival is the midpoint of the early and late arrival of the rising edge of its
+# clock at its clock pin, measured from the clock's port. SRAM clock pins are left out.
+set clocked {}
+foreach clock $::env(FLAT_CLOCKS) {
+  if {![llength [get_clocks -quiet $clock]]} { error "clock $clock is not defined by the SDC" }
+  set arrivals {top {} tile {}}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {[get_property [$pin instance] ref_name] in $macro_cells} continue
+    set name [get_full_name $pin]
+
+    # The arrival properties merge every clock that reaches a pin, so a register on both clocks
+    # would mix the two trees. Such a register stops the run.
+    if {[dict exists $clocked $name]} { error "$name is clocked by both [dict get $clocked $name] and $clock" }
+    dict set clocked $name $clock
+
+    set early [sta::time_ui_sta [get_property $pin arrival_min_rise]]
+    set late [sta::time_ui_sta [get_property $pin arrival_max_rise]]
+    set scope [expr {[lindex [split $name /] 0] in $instances ? "tile" : "top"}]
+    dict lappend arrivals $scope [expr {($early + $late) / 2}]
+  }
+  dict set arrivals all [concat [dict get $arrivals top] [dict get $arrivals tile]]
+  dict for {scope values} $arrivals {
+    if {![llength $values]} { emit clock $clock $scope 0; continue }
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    emit clock $clock $scope [llength $values] [ns $mean] [ns $low] [ns $high] [ns [expr {$high - $low}]]
+  }
 }
 
 } message]} {

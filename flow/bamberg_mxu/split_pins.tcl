@@ -5,9 +5,9 @@
 # on that gcell line takes the truncated end, which lies on the pin, as the net's connection to that
 # pin, and finds none of the pin's access points inside its window, which lie beyond the cut. It then
 # stops with DRT-1231 ("Pin ... does not have access point"). In the top's router database five such
-# cuts lie on M2 pins, all on vertical gcell lines whose index is 2 modulo the worker size of 7, the
-# offset of the router's last iteration (runs/ holds the record). This finds them, so that the ECO's
-# route can route those nets again from their guides instead of stopping.
+# cuts lie on M2 pins, all on vertical gcell lines whose index is 2 modulo the worker size of 7, which
+# are window edges in the router's third iteration (offset -5), where the ECO's route used to stop.
+# This finds them, so that the ECO's route can route those nets again from their guides.
 
 # Opcodes of dbWireDecoder.
 namespace eval split_pins {
