@@ -7,6 +7,8 @@ include flow/mxu_tile.mk
 include flow/bamberg_mxu.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
+include scripts/block_margin.mk
+include scripts/handoff.mk
 
 LEVELS = mxu_tile bamberg_mxu
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants,faults
@@ -67,11 +69,15 @@ own-checks: signoff-bamberg_mxu
 
 # HAND-OFF VIEWS
 # GDS, LEF, Liberty for each corner, the routed netlist, the SPEF of the final extraction and the
-# SDCs of both modes, for each level, with a list of checksums.
+# SDCs of both modes, for each level, with a list of checksums. The block's reports are read from the
+# sign-off runs' netlists and SPEFs and from the routed database, so that 'make signoff' must come
+# first: the per-instance slack and the clock insertion delay (flat timing), the margin that the
+# block's views need, the result-pin order and the scan chains.
 VIEWS = build/views
+VIEWS_WORK = build/handoff
 
 views: tile-views top-views
-	rm -rf $(VIEWS)
+	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS)/mxu_tile $(VIEWS)/bamberg_mxu
 	cp $(TILE_RESULTS)/6_final.gds $(VIEWS)/mxu_tile/mxu_tile.gds
 	cp $(TILE_RESULTS)/6_final.v $(VIEWS)/mxu_tile/mxu_tile.v
@@ -83,5 +89,23 @@ views: tile-views top-views
 	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/bamberg_mxu/bamberg_mxu.spef
 	cp $(addprefix $(TOP_VIEWS_DIR)/, bamberg_mxu.lef bamberg_mxu_slow.lib bamberg_mxu_fast.lib bamberg_mxu_typical.lib) $(VIEWS)/bamberg_mxu/
 	cp constraints/bamberg_mxu.func.sdc constraints/bamberg_mxu.shift.sdc $(VIEWS)/bamberg_mxu/
+	$(MAKE) -j2 views-flat views-margin
+	$(MAKE) result-pins scan-chains HANDOFF_OUT=$(abspath $(VIEWS))/bamberg_mxu
+	cp $(addprefix $(VIEWS_WORK)/flat/, instance_slack.txt instance_slack.csv clock_insertion.txt) $(VIEWS)/bamberg_mxu/
+	cp $(VIEWS_WORK)/block_margin/block_margin.txt $(VIEWS_WORK)/block_margin/block_margin.csv $(VIEWS)/bamberg_mxu/
 	cd $(VIEWS) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	git rev-parse HEAD > $(VIEWS)/COMMIT
+
+.PHONY: views-flat views-margin
+
+views-flat:
+	$(MAKE) flat-timing FLAT_OUT=$(abspath $(VIEWS_WORK))/flat FLAT_OPTIONS="--require-met --jobs 3"
+
+views-margin:
+	$(MAKE) block-margin BLOCK_MARGIN_VIEWS=$(abspath $(VIEWS))/bamberg_mxu BLOCK_MARGIN_OUT=$(abspath $(VIEWS_WORK))/block_margin
+
+# RELEASE
+# Sign-off with the release bars, where nothing may be open, then the hand-off views of the same build.
+release:
+	$(MAKE) signoff SIGNOFF_OPTIONS="--release --record"
+	$(MAKE) views
