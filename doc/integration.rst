@@ -4,8 +4,135 @@ bamberg-mxu integration notes
 
 bamberg-mxu is delivered as a hardened L-shaped block that contains 16 instances of the
 hardened ``mxu_tile`` and eight SRAM macros. The chip places eight of these blocks in each
-compute core. These notes list what the chip team needs to place, connect and time it.
-Ports and protocols are in the interface specification.
+compute core. These notes give what the chip team needs to place, connect and time it, as
+measured on the signed-off layout. Ports and protocols are in the interface specification.
+The figures come from the build named in the README, whose ``make views`` writes every
+file named here.
+
+Outline
+=======
+
+The block is a 520.08 x 346.72 um rectangle less its northeast quarter, which the vector
+unit occupies. The outline lies on a grid of 6 x 4 places of 86.68 um, the 76.68 um tile
+and a 10 um channel.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - item
+     - coordinates from the die origin (um)
+   * - bounding rectangle
+     - (0, 0) to (520.08, 346.72)
+   * - notch (vector unit)
+     - (260.04, 173.36) to (520.08, 346.72), blocked for cells and for every routing layer
+   * - inner corner of the L
+     - (260.04, 173.36)
+
+The block routes signals on M2 to M7, and its power grid uses M8 and M9 (``VDD`` and
+``VSS`` pins on M9 in the LEF). The tiles route on M1 to M5 only, and the block routes over
+them on M6 and M7.
+
+Pins
+====
+
+Every signal pin is 0.192 um long, so its centre lies 0.096 um inside the edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - pins
+     - layer
+     - position of the pin centres (um)
+   * - ``ld_valid``, ``ld_ready``, ``ld_last``, ``ld_data[255:0]``
+     - M5
+     - south edge, x = 164.84 to 240.88
+   * - ``cmd_valid``, ``cmd_ready``, ``cmd_data[31:0]``
+     - M5
+     - south edge, x = 241.36 to 257.39
+   * - ``clk``, ``rst_n``, ``scan_en``
+     - M5
+     - south edge, x = 257.87, 258.35 and 258.88
+   * - ``scan_in``, ``scan_out`` of chains 0 to 3, 5 to 7, 10, 11, 15 and 16
+     - M5
+     - south edge, x = 259.88 to 269.53
+   * - ``scan_in``, ``scan_out`` of chains 4, 8, 9, 12, 13 and 14
+     - M4
+     - west edge, y = 250.91 to 259.84
+   * - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
+     - M4
+     - west edge, y = 77.58 to 86.51
+   * - ``res_valid``, ``res_ready``, ``res_last``, ``res_data[63:0]``
+     - M5
+     - notch, horizontal inner edge (y = 173.36), x = 261.18 to 299.20
+   * - ``res_data[127:64]``
+     - M4
+     - notch, vertical inner edge (x = 260.04), y = 174.49 to 210.78
+
+The north and east edges carry no pins. The scan ports of the six chains that start in the
+tiles beside the channel at y = 3p enter on the west edge beside that channel, because from
+the south edge ``scan_in`` missed its input budget by up to 100 ps on the way to those tiles. Load and command signals are timed
+with 600 ps outside the block (the L1 sits across the core), and result signals with
+450 ps outside (the vector unit is adjacent).
+
+Result pin order
+================
+
+The result pins lie in order along the two inner edges of the notch, starting at the inner
+corner. Along the horizontal edge they run east: ``res_valid``, ``res_ready``, ``res_last``
+and then ``res_data[0]`` to ``res_data[63]``. Along the vertical edge ``res_data[64]`` to
+``res_data[127]`` run north. The pitch is 0.576 um throughout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 10 27 27
+
+   * - byte
+     - bits
+     - edge
+     - layer
+     - first bit (x, y)
+     - last bit (x, y)
+   * - 0
+     - 0 to 7
+     - horizontal
+     - M5
+     - (262.908, 173.264)
+     - (266.940, 173.264)
+   * - 1 to 6
+     - 8 to 55
+     - horizontal
+     - M5
+     - 4.608 um east of the byte before
+     - 4.608 um east of the byte before
+   * - 7
+     - 56 to 63
+     - horizontal
+     - M5
+     - (295.164, 173.264)
+     - (299.196, 173.264)
+   * - 8
+     - 64 to 71
+     - vertical
+     - M4
+     - (259.944, 174.492)
+     - (259.944, 178.524)
+   * - 9 to 14
+     - 72 to 119
+     - vertical
+     - M4
+     - 4.608 um north of the byte before
+     - 4.608 um north of the byte before
+   * - 15
+     - 120 to 127
+     - vertical
+     - M4
+     - (259.944, 206.748)
+     - (259.944, 210.780)
+
+The position of every bit is in ``bamberg_mxu/result_pins.txt`` of the views, which is
+read from the routed database (``scripts/result_pins.py``), and in the LEF.
 
 Clocks and resets
 =================
@@ -17,7 +144,7 @@ Clocks and resets
    * - signal
      - requirement
    * - ``clk``
-     - core clock, 800 MHz (1.25 ns), entering on the south edge at the spine
+     - core clock, 800 MHz (1.25 ns)
    * - ``ring_clk``
      - ring clock, 200 MHz (5.0 ns), asynchronous to ``clk``, the same clock as the
        neighbouring ring nodes
@@ -27,6 +154,61 @@ Clocks and resets
      - synchronous to ``ring_clk``, active low, held for at least 2 cycles
    * - ``scan_en``
      - low in functional mode, high for shift with both clocks at 10 ns
+
+The block builds its own clock trees. The chip's tree must know their insertion delay, the
+arrival of the rising edge at the registers' clock pins, measured from the clock pin of the
+block in flat timing with the routed netlists and SPEFs (``bamberg_mxu/clock_insertion.txt``
+of the views):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 14 20 20 20
+
+   * - clock
+     - corner
+     - registers
+     - minimum (ps)
+     - mean (ps)
+     - maximum (ps)
+   * - ``clk``
+     - SS
+     - 50,143
+     - 432
+     - 500
+     - 612
+   * - ``clk``
+     - TT
+     - 50,143
+     - 332
+     - 391
+     - 495
+   * - ``clk``
+     - FF
+     - 50,143
+     - 275
+     - 330
+     - 431
+   * - ``ring_clk``
+     - SS
+     - 192
+     - 157
+     - 165
+     - 170
+   * - ``ring_clk``
+     - TT
+     - 192
+     - 116
+     - 120
+     - 123
+   * - ``ring_clk``
+     - FF
+     - 192
+     - 94
+     - 96
+     - 98
+
+The ``clk`` figures count the 45,184 registers of the 16 tiles and the 4,959 of the top;
+SRAM clock pins are left out. The block's port budgets count from the mean.
 
 Either reset may be applied alone. The ring keeps working through a core reset, and the
 core keeps computing through a ring reset. Both resets must be released synchronously to
@@ -48,40 +230,81 @@ so a slice is addressed by its position along the ring. The node adds five ring 
 latency and forwards responses unchanged. The ring pins are on the west edge, and the hop
 budget is 2.5 ns outside the block on each side.
 
-Pin sides
-=========
+Scan
+====
 
-The outline is a 462 x 308 um rectangle less its northeast quarter (231 x 154 um), which
-the vector unit occupies. These are first-estimate figures and are confirmed at RTL
-freeze.
+The block has 17 chains, traced through the stitched netlists by
+``scripts/scan_chains.py`` (``bamberg_mxu/scan_chains.txt`` of the views). Chain j (0 to
+15) runs from ``scan_in[j]`` through the four chains of ``u_tile_j`` (706 flops each) and a
+segment of top flops to ``scan_out[j]``. Chain 16 holds the ring domain. No chain crosses
+between the clocks.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 20 16 16 16 32
 
-   * - edge
-     - pins
-   * - south, x = 154 to 231 um
-     - ``ld_*``, ``cmd_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
-   * - west, near y = 77 um
-     - ``ring_clk``, ``ring_rst_n``, ``ring_in_*``, ``ring_out_*``
-   * - notch, horizontal inner edge (y = 154 um) and vertical inner edge (x = 231 um)
-     - ``res_valid``, ``res_ready``, ``res_last``, ``res_data``
+   * - chains
+     - clock
+     - top flops
+     - length
+     - output
+   * - 0
+     - ``clk``
+     - 309
+     - 3,133
+     - inverted
+   * - 1 to 15
+     - ``clk``
+     - 310
+     - 3,134
+     - not inverted
+   * - 16
+     - ``ring_clk``
+     - 192
+     - 192
+     - not inverted
 
-The north and east edges carry no pins. Load and command signals are timed with 600 ps
-outside the block (the L1 sits across the core), and result signals with 450 ps outside
-(the vector unit is adjacent).
+The chains hold all 50,335 flops of the block. Shift runs at 10 ns with ``scan_en`` high.
 
-Result pin order
-================
+Power and IR drop
+=================
 
-The ``res_data`` bits lie in order along the two inner edges of the notch, continuing
-from one edge onto the other at the inner corner. The exact positions are given by the
-floorplan script and are written with the block's LEF, so the vector unit team takes the
-order from the hand-off LEF rather than from this note.
+Power is taken at TT on the sustained workload of the testbench, whose switching activity
+sign-off reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - item
+     - power
+     - notes
+   * - block
+     - 184.4 mW
+     - the 16 tiles, the eight SRAMs and the top's own cells
+   * - the 16 tiles
+     - 119.2 mW
+     - each counted with the 7.45 mW of the tile's own run
+   * - the eight SRAMs
+     - 50.3 mW
+     - estimate, see below
+   * - the top's own cells
+     - 14.8 mW
+     - 5.9 mW of it in the clock tree
+   * - tile, in its own run
+     - 7.5 mW
+     - 2.6 mW of it in the clock tree
+
+The static IR-drop budget of 3% per rail is shared out as 1% in the tile and 2% in the
+block's top level, because the two drops add. The tile drops 0.24% on each rail. The top level
+drops 1.20% on VDD and 1.46% on VSS with the tiles' power counted. The 3% is taken from
+ideal supplies on the block's M9 grid, so drop in the chip grid above it comes on top.
 
 Hand-off views
 ==============
+
+``make views`` writes the views of both levels into ``build/views``, with their checksums
+and the commit.
 
 .. list-table::
    :header-rows: 1
@@ -97,8 +320,8 @@ Hand-off views
      - abstract with signal pins, power pins on M9 and obstructions on M1 to M9
      - abstract with pins on M5
    * - Liberty
-     - timing model of the block, ``func`` mode
-     - timing model, used in the block's own build
+     - timing model of the block at SS, TT and FF, ``func`` mode
+     - timing model at SS, TT and FF, used in the block's own build
    * - netlist
      - Verilog after routing, with scan stitched
      - Verilog after routing
@@ -108,45 +331,73 @@ Hand-off views
    * - SDC
      - constraints by mode (``func``, ``shift``)
      - constraints by mode
+   * - reports
+     - per-instance slack, clock insertion delay, view margin, result-pin order, scan chains
+     - none
 
-The per-instance report gives the setup slack of the operand and drain paths for each of
-the 16 tile instances, timed flat across the hierarchy.
+The per-instance report (``bamberg_mxu/instance_slack.txt``) gives, for each of the 16
+tile instances, the setup slack at SS of its operand paths (network to tile) and its drain
+paths (tile to gather), their hold at SS and FF, and the worst path of each, timed flat
+across the hierarchy with each instance's own SPEF.
+
+Timing with the views
+=====================
 
 Each Liberty view is written from the routed layout, one corner per session, by
 OpenROAD's ``write_timing_model``. It holds one delay table for each output arc, which
-follows the late path inside the block, and hold checks read that table for the early
-path too, so hold on paths launched inside the block reads optimistic with these views.
-For the tile's view this was measured against flat timing on the 144 top registers that
-tile outputs feed: the view read 12.6 to 15.1 ps more hold at FF and 22.3 to 29.0 ps more
-at SS (``make view-margin``, runs/2026-12-23-view-margin.rst). The top's own build allows
-20 ps for it, which with the default early derate covered FF only; flat timing meets hold at both corners. An early
-derate of 0.90 in place of 0.95 on the view's cells brought the excess to 3.9 to 6.8 ps at
-FF and 7.3 to 15.0 ps at SS on the same netlists (runs/2026-12-23-tile-early-derate.rst).
-The signed-off top's constraints derate the view so, and on its layout the views read at
-most 6.7 ps more hold than flat timing at FF and 15.1 ps at SS
-(runs/2026-12-23-threshold-trim.rst). A user of the tile's view can derate it the same way. The block's
-view is written the same way and was not measured: time hold on the block's outputs with
-margin for this, or flat with the netlists and SPEFs.
+follows the late path inside the block, and hold checks read that table for the early path
+too. The derates of the chip's constraints also act only on the view's arcs, not on the
+cells and wires inside. Both views therefore read optimistic, and we measured by how much.
 
-Scan
-====
+The tile's view was measured against flat timing on the 144 top registers that the tile's
+outputs feed (``make view-margin``). With the default early derate it read 12.6 to
+15.1 ps more hold at FF and 22.3 to 29.0 ps more at SS. The block's constraints derate the
+tile's view by 0.90 on early paths, and with that the view reads at most 6.7 ps more hold
+than flat timing at FF and 15.1 ps at SS on the signed-off layout. A user of the tile's
+view can derate it the same way.
 
-The block has 17 chains. Chains 0 to 15 shift on ``clk`` and chain 16 on ``ring_clk``, and
-no chain crosses between them. Chain lengths come with the stitched netlist.
+The block's view was measured at its ports (``make block-margin``, ``bamberg_mxu/
+block_margin.txt`` of the views). Each port is timed to or from a register outside the
+block, with the SDC's driving cell and load, once with the view and once flat with the
+routed netlists and SPEFs, and the excess is the view's slack less the flat slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - check
+     - worst excess, functional ports
+     - worst excess, scan ports
+     - margin to add with the view
+   * - setup at SS
+     - 45.2 ps (``rst_n``)
+     - 88.9 ps (``scan_in[10]``)
+     - 46 ps, 89 ps on scan ports
+   * - hold at SS
+     - 49.2 ps (``res_ready``)
+     - 70.3 ps (``scan_in[8]``)
+     - 50 ps, 71 ps on scan ports
+   * - hold at FF
+     - 29.1 ps (``res_ready``)
+     - 34.7 ps (``scan_in[8]``)
+     - 30 ps, 35 ps on scan ports
+
+Time the block's port paths with the view and this margin as uncertainty, or flat with the
+netlists and SPEFs. On inputs nearly all of the excess comes from the derates, which the
+view does not carry inside. On outputs the hold excess is the single late-path table. The
+scan ports carry data only in shift mode, at 10 ns. The margin check leaves out ``clk`` and
+``ring_clk`` (ideal clock ports, as the views were written), ``scan_en`` (held low by the
+SDC) and ``cmd_data[31:12]``, which nothing in the block reads.
 
 Estimates
 =========
 
-The following figures are estimates, not measurements, and are marked so in every
-report that uses them.
+The following figures are estimates, not measurements, and are marked so in every report
+that uses them.
 
 - SRAM timing comes from the macro's typical-only view. We derate it by 10% at every
   corner (240 ps access instead of 218 ps), so slack on the paths into and out of the
   SRAMs is an estimate until a slow-corner view is available.
-- The macros carry no power data. Power and static IR drop count 4 mW per SRAM, 32 mW for
-  the eight.
-- The IR-drop budget of 3% per rail is shared out as 1% in the tile and 2% in the top,
-  because the two drops add. The 3% is taken from ideal supplies on the block's M9 grid,
-  so drop in the chip grid above it comes on top.
-- The RTL is frozen at commit ``605299c``. Sizes given as estimates are replaced by the
-  measured figures in ``runs/``.
+- The macro's Liberty gives internal power only, and sign-off adds 4 mW per SRAM for the
+  rest. The SRAMs' 50.3 mW, the block's power and the static IR drop are therefore
+  estimates.

@@ -720,9 +720,13 @@ Pins
    * - edge
      - pins
    * - south, below the spine
-     - ``ld_*``, ``cmd_*``, ``clk``, ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``
+     - ``ld_*``, ``cmd_*``, ``clk``, ``rst_n``, ``scan_en``, and ``scan_in``, ``scan_out``
+       of chains 0 to 3, 5 to 7, 10, 11, 15 and 16
    * - west, beside the channel at y ≈ p
      - ``ring_*`` (including ``ring_clk`` and ``ring_rst_n``)
+   * - west, beside the channel at y ≈ 3p
+     - ``scan_in``, ``scan_out`` of chains 4, 8, 9, 12, 13 and 14, which start in the
+       tiles beside that channel
    * - notch, both inner edges
      - ``res_*``, with ``res_data`` bits in order along the two edges
 

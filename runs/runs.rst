@@ -371,3 +371,14 @@ does not give the figure.
      - 0
      - 3,850
      - ``2026-12-23-clean-signoff-trim-flow.rst``
+   * - 2026-12-24
+     - ``bamberg_mxu``
+     - ECO route finds wires cut inside a pin and routes their nets from their guides first; top rebuilt from the ECO stage; full sign-off of both levels with the frozen outline goals
+     - GDS, fifteenth sign-off run (the clean rebuild was the fourteenth): **SIGNOFF PASS**
+     - +16.6
+     - -
+     - +3.1 (FF)
+     - -
+     - 0
+     - 3,850
+     - ``2026-12-24-eco-route-cuts.rst``

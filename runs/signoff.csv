@@ -5,14 +5,14 @@ bamberg_mxu,core_area_um2,180159
 bamberg_mxu,die_area_um2,180322
 bamberg_mxu,excepted_endpoints,156
 bamberg_mxu,exceptions,14
-bamberg_mxu,hold_slack_ns,0.003144
+bamberg_mxu,hold_slack_ns,0.003142
 bamberg_mxu,max_delays_ns,1.25
 bamberg_mxu,period_ns,1.25
 bamberg_mxu,power_mw,184.374
 bamberg_mxu,setup_slack_ns,0.016602
 bamberg_mxu,synth_cells,14926
 bamberg_mxu,timed_endpoints,25710
-bamberg_mxu,wire_length_um,466794
+bamberg_mxu,wire_length_um,466795
 mxu_tile,bench_cycles_per_k,1
 mxu_tile,cell_area_um2,3462.68
 mxu_tile,core_area_um2,5553.23

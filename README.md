@@ -84,11 +84,14 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` in full on the tile and then the top, then the project's own checks |
-| `make views` | writes the hand-off views of both levels into `build/views` (GDS, LEF, Liberty at SS, FF and TT, routed netlist, SPEF, SDC of both modes, checksums) |
+| `make release` | `make signoff` with `signoff run --release --record` at both levels (nothing may be open), then `make views` |
+| `make views` | writes the hand-off views of both levels into `build/views` (GDS, LEF, Liberty at SS, FF and TT, routed netlist, SPEF, SDC of both modes, checksums) and the block's reports: per-instance slack and clock insertion delay, the margin its views need, the result-pin order and the scan chains; it reads the sign-off runs, so `make signoff` comes first |
+| `make block-margin` | the block's port paths timed with its Liberty views and flat, at SS and FF, and the margin a user of the views needs |
+| `make result-pins`, `make scan-chains` | the result-pin order read from the routed database, and the 17 chains traced through the stitched netlists |
 | `make own-checks` | four-state reset check, tile and top floorplan checks, scan shift through every chain on the routed netlists, flat timing |
-| `make flat-timing` | flat timing of both levels in sta from the sign-off runs' netlists and SPEFs, per-instance operand and drain slack |
+| `make flat-timing` | flat timing of both levels in sta from the sign-off runs' netlists and SPEFs at SS, TT and FF, per-instance operand and drain slack, clock insertion delay of `clk` and `ring_clk` |
 | `make view-margin` | hold of every top register fed by a tile, timed with the tile's views and flat at SS and FF, against the ECO's 20 ps margin |
-| `make tile-final`, `make top-final` | the flows into `build/`; the top's routed ECO (`top-eco`) mends clock-net slew, port register skew, data slew, hold (with more margin on paths from the tiles) and setup misses on the extracted wires and routes the changed nets again, in up to four sessions; the threshold trim (`top-trim`) then reads the routed ECO's own extraction and mends port skew, hold and setup by threshold swaps, which change no wire (`TOP_ECO=0` skips both) |
+| `make tile-final`, `make top-final` | the flows into `build/`; the top's routed ECO (`top-eco`) mends clock-net slew, port register skew, data slew, hold (with more margin on paths from the tiles) and setup misses on the extracted wires and routes the changed nets again in one session, together with any net whose wire the router cut inside a pin (`flow/bamberg_mxu/split_pins.tcl`); the threshold trim (`top-trim`) then reads the routed ECO's own extraction and mends port skew, hold and setup by threshold swaps, which change no wire (`TOP_ECO=0` skips both) |
 | `make cases` | regenerates the testbench data in `tests/cases/` from the model |
 
 The flows judge their stages by the content of their inputs
@@ -135,12 +138,15 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
   hold (`runs/2026-12-23-threshold-trim.rst`). The threshold trim mends what swaps can mend
   on the routed wires. A larger miss would show only in sign-off, and would need another
   repair and route.
-- The ECO's route stopped with the router's DRT-1231 (a pin without an access point in a
-  router window) in both builds of the signed-off layout, at the same unchanged net. Each
-  time the second attempt routed that net from its guide with 0 violations. The flow allows
-  four attempts.
+- The detailed router cuts wires at its window edges and can leave such a cut inside a pin,
+  which stops a later incremental route with DRT-1231. The ECO's route finds these cuts
+  first and routes their nets from their guides (five in the router's database); the router
+  made two of them again, and the finished database holds them
+  (`runs/2026-12-24-eco-route-cuts.rst`). A cut that the router makes and meets within one
+  route would still stop it, which has not been seen.
+- The block's Liberty views read optimistic at its ports against flat timing: by up to
+  46 ps of setup at SS, 50 ps of hold at SS and 30 ps at FF on functional ports (more on
+  scan ports). The integration notes give the margin to add (`make block-margin`).
 - The clean rebuild of the current flow ran on a new machine, so its GDS, netlists and
   SPEFs could not be compared byte for byte with the thirteenth run's. Its sign-off
   figures and the top's four layout pictures are equal to that run's.
-- The locked planned sizes (44,000 cells for the tile and 20,000 for the top) are
-  twice the requirements' estimates of 22,000 and 10,000; see `signoff/pending`.
