@@ -26,13 +26,13 @@ is frozen at commit `605299c`.
 
 ## Targets and results
 
-The figures come from `make signoff` run in one go from a clean checkout of commit
-`e700e17`, which rebuilt both levels and ran `signoff` and the own checks
-(`runs/2026-12-23-clean-signoff-trim-flow.rst`). Every figure of its sign-off reports
-equals that of the runs that first gave it: the tile's third build and the top's
-thirteenth sign-off run, which the rows name. The fault row comes from full `signoff`
-runs of both levels on that build at commit `6ebb123`, whose configurations add the
-faults. Each run is recorded in `runs/`.
+The figures come from the fifteenth sign-off run: full `signoff` runs of both levels
+(`make signoff SIGNOFF_OPTIONS=--record`, with the design review's faults and the frozen
+outline goals) at commit `a206d45`, on a top rebuilt from the ECO stage after the ECO
+route fix, and the own checks that followed (`runs/2026-12-24-eco-route-cuts.rst`). Every
+recorded figure equals that of `make signoff` from a clean checkout of `e700e17`
+(`runs/2026-12-23-clean-signoff-trim-flow.rst`) except hold at FF, 3.142 ps against 3.144.
+Rows that name an earlier run give figures that this run repeated.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -41,13 +41,13 @@ faults. Each run is recorded in `runs/`.
 | coverage | 90% of lines and branches | 100%, 100% at both levels | tile sign-off; `make test` |
 | mutants | 85% of 30, 70% of 20 in control | 100%, 100% (no survivor) | `runs/2026-12-21-mutants.rst` |
 | design review faults | each RTL fault caught by the run that the review names | 11 of 11 (3 at the tile, 8 at the top) | `signoff` faults check; `doc/design_review.rst` |
-| tile sign-off | SIGNOFF PASS | **PASS**, 28 checks on the clean rebuild with the review faults (26 in the third build) | `runs/2026-12-22-third-build.rst` |
+| tile sign-off | SIGNOFF PASS | **PASS**, 28 checks, the outline goal included | `runs/2026-12-24-eco-route-cuts.rst` |
 | tile setup, routed | met at SS with 5% OCV | +78.5 ps at SS | same |
 | tile hold, routed | met at SS and FF | +34.1 ps at SS, +14.8 ps at FF | `runs/2026-12-21-tile-scan-enable.rst` (the same figures again) |
 | tile static IR drop | 1% of the 3% budget | 0.24% | same |
 | tile DRC, LVS, routing, slew | clean | clean | same |
 | tile utilization | 58% | 58.0% at the floorplan, 62.4% routed | `runs/2026-12-21-tile-route.rst`, top check |
-| top sign-off | SIGNOFF PASS | **PASS**, 31 checks on the clean rebuild with the review faults (29 in the thirteenth run) | `runs/2026-12-23-threshold-trim.rst` |
+| top sign-off | SIGNOFF PASS | **PASS**, 30 checks, the outline goal and the levels check included | `runs/2026-12-24-eco-route-cuts.rst` |
 | top setup, routed | met at SS with 5% OCV | met: +16.6 ps at SS, +218.3 ps at TT, +299.1 ps at FF | same |
 | top hold, routed | met at SS and FF | met: +22.7 ps at SS, +11.0 ps at TT, +3.1 ps at FF | same |
 | top pin slew, capacitance | at most 320 ps, Liberty's | met: worst 291.8 ps at SS, 11.7 fF | same |
@@ -56,14 +56,15 @@ faults. Each run is recorded in `runs/`.
 | top detailed route, LVS, gate-level bench | clean, pass | clean, pass; gatesim 20 of 20 | same |
 | top DRC | clean | clean (0 judged markers) | same |
 | flat timing, 16 instances | operand and drain paths met | met at SS and FF; worst setup +537.2 ps, worst hold +20.1 ps at FF | same |
-| flat timing, whole design | met | met: setup +4.7 ps, hold +25.2 ps at SS and +3.1 ps at FF | same |
-| tile view against flat timing | hold excess within the ECO's 20 ps | 15.1 ps at SS, 6.7 ps at FF (`make view-margin`) | same |
-| scan shift, routed netlists | every chain shifts | 17 of 17 chains on the top's signed-off netlists (thirteenth run); the tile's chains on its own | same |
-| SLVT share | at most 28% of all cells | 11.5% of the top's routed cells, 0% in the tile, 0.6% over all (thirteenth run's layout) | `flow/scripts/check_top.py` |
+| flat timing, whole design | met | met: setup +4.7 ps, hold +25.0 ps at SS and +3.1 ps at FF | same |
+| tile view against flat timing | hold excess within the ECO's 20 ps | 15.1 ps at SS, 6.7 ps at FF (`make view-margin`, thirteenth run's layout; not run on this build) | `runs/2026-12-23-threshold-trim.rst` |
+| scan shift, routed netlists | every chain shifts | 17 of 17 chains on the top's signed-off netlists, 4 of 4 on the tile's | `runs/2026-12-24-eco-route-cuts.rst` |
+| SLVT share | at most 28% of all cells | 0% in the tile, 0.6% over all (2,749 of 451,557 cells) | `flow/scripts/check_top.py` |
 | channels between tiles | at most 12 um | 10.0 um (20 channels) | `flow/scripts/check_top.py` |
 | pin sides, macro orientation, notch, routing layers | as the requirements give | met on the routed top | `flow/scripts/check_top.py` |
+| outline | at most 180,400 um² at the top, 5,900 um² at the tile (frozen outline) | 520.08 x 346.72 um (180,322 um²), tile 76.68 um square (5,880 um²) | `signoff` goals |
 | tile size | about 22,000 cells | 24,880 at synthesis, 26,726 routed | `runs/2026-12-21-trial-synthesis.rst` |
-| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 23,941 routed (fill, tap and decap cells not counted) | `flow/scripts/check_top.py` on the thirteenth run's layout |
+| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 23,941 routed (fill, tap and decap cells not counted) | `flow/scripts/check_top.py` |
 
 ## Using the repository
 
