@@ -353,7 +353,7 @@ The tile's view was measured against flat timing on the 144 top registers that t
 outputs feed (``make view-margin``). With the default early derate it read 12.6 to
 15.1 ps more hold at FF and 22.3 to 29.0 ps more at SS. The block's constraints derate the
 tile's view by 0.90 on early paths, and with that the view reads at most 6.7 ps more hold
-than flat timing at FF and 15.1 ps at SS on the signed-off layout. A user of the tile's
+than flat timing at FF and 15.0 ps at SS on the signed-off layout. A user of the tile's
 view can derate it the same way.
 
 The block's view was measured at its ports (``make block-margin``, ``bamberg_mxu/

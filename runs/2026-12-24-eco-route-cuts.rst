@@ -140,7 +140,9 @@ configurations that plant the design review's faults. Both levels ran in full::
 
 The own checks that followed all passed: the reset X-check, both floorplan checks, scan
 shift through the tile's 4 and the top's 17 chains, and flat timing (design setup +4.7 ps
-at SS, hold +25.0 ps at SS and +3.1 ps at FF, every figure met).
+at SS, hold +25.0 ps at SS and +3.1 ps at FF, every figure met). ``make view-margin``,
+run after them, passed: the tile's view reads at most 15.0 ps more hold than flat timing at
+SS (15.1 before) and 6.7 ps at FF, within the ECO's 20 ps.
 
 The margins that the README lists as thin came out as before. Of the recorded figures,
 hold at FF moved from 3.144 to 3.142 ps and the wire length by 1 um; the rest are equal.

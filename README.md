@@ -57,7 +57,7 @@ Rows that name an earlier run give figures that this run repeated.
 | top DRC | clean | clean (0 judged markers) | same |
 | flat timing, 16 instances | operand and drain paths met | met at SS and FF; worst setup +537.2 ps, worst hold +20.1 ps at FF | same |
 | flat timing, whole design | met | met: setup +4.7 ps, hold +25.0 ps at SS and +3.1 ps at FF | same |
-| tile view against flat timing | hold excess within the ECO's 20 ps | 15.1 ps at SS, 6.7 ps at FF (`make view-margin`, thirteenth run's layout; not run on this build) | `runs/2026-12-23-threshold-trim.rst` |
+| tile view against flat timing | hold excess within the ECO's 20 ps | 15.0 ps at SS, 6.7 ps at FF (`make view-margin`) | `runs/2026-12-24-eco-route-cuts.rst` |
 | scan shift, routed netlists | every chain shifts | 17 of 17 chains on the top's signed-off netlists, 4 of 4 on the tile's | `runs/2026-12-24-eco-route-cuts.rst` |
 | SLVT share | at most 28% of all cells | 0% in the tile, 0.6% over all (2,749 of 451,557 cells) | `flow/scripts/check_top.py` |
 | channels between tiles | at most 12 um | 10.0 um (20 channels) | `flow/scripts/check_top.py` |
