@@ -181,3 +181,13 @@ hold at FF moved from 3.144 to 3.142 ps and the wire length by 1 um; the rest ar
 
 What was not checked: the GDS, netlist and SPEF of this build were not compared with those
 of the clean rebuild, whose files the stage stamps cleared when the ECO stage was rebuilt.
+
+Hand-off views
+--------------
+
+``make views`` then ran on this build in 27 minutes and wrote every view and the block's
+new reports (copies in ``runs/handoff/``). The result-pin order and the scan chains came
+out equal to those of the clean rebuild's database and netlists. The block's Liberty views
+read optimistic at its ports: by up to 45.2 ps of setup at SS (``rst_n``), 49.2 ps of hold
+at SS and 29.1 ps at FF (``res_ready``) on functional ports, and by up to 88.9, 70.3 and
+34.7 ps on scan ports. The integration notes give the margin to add.
