@@ -77,8 +77,8 @@ both levels, the tile's flow through placement with the floorplan, supply and sc
 (`flow/scripts/check_floorplan.py`), the top's floorplan on the placed tile's views with
 its outline, pin, macro and channel check (`flow/scripts/check_top.py`), the four-state
 reset simulation, the scan shift simulation of the placed tile, the top's synthesis, and
-`signoff run --early` at both levels. It took 9.7 minutes on a clean clone with an
-empty HOME at commit `dda4b86`.
+`signoff run --early` at both levels. It took 9.2 minutes on a clean clone with an
+empty HOME at commit `200527b`.
 
 Other targets:
 
