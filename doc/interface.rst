@@ -223,6 +223,13 @@ its fill offered one per cycle from cycle a on. The first beat of its product is
 port (``res_valid`` high) in cycle a + 2K + 14. The fill cannot start before its command,
 so K of these cycles are the fill.
 
+The result pins lie in bit order along the two inner edges of the notch, from its inner
+corner: ``res_valid``, ``res_ready``, ``res_last`` and ``res_data[0]`` to ``res_data[63]``
+east along the horizontal edge on M5, then ``res_data[64]`` to ``res_data[127]`` north
+along the vertical edge on M4, all at a pitch of 0.576 um. These positions are fixed by the
+frozen outline. The integration notes (Result pin order) give them by byte, and the views
+list every bit as read from the routed layout.
+
 
 Register ring
 =============
@@ -332,6 +339,12 @@ Chain j (0 to 15) runs from ``scan_in[j]`` through the four chains of ``u_tile_j
 segment to ``scan_out[j]`` on ``clk``. Chain 16 runs from ``scan_in[16]`` to ``scan_out[16]``
 through the ring domain on ``ring_clk``. In ``shift`` mode both clocks run at 10 ns and
 ``scan_en`` is high. ``scan_en`` must be low in ``func`` mode.
+
+The stitched layout fixes the lengths: chains 0 to 15 hold 3,134 flops each except chain 0,
+which holds 3,133, and chain 16 holds 192, 50,335 flops in all. ``scan_out[0]`` gives the
+inverse of the data shifted in; the other 16 chains give it unchanged. A tester loads a
+chain with as many shift cycles as its length. The integration notes (Scan) list each
+chain's parts.
 
 
 Resets at the ports

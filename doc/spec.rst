@@ -945,5 +945,8 @@ The RTL is frozen at commit ``605299c``. The first full pass of both levels to G
 (clock trees, routing and sign-off) called for no RTL change, only flow changes. From the
 freeze on, an RTL change needs a reason from a report, a review or a failing test, and
 that reason is recorded in ``runs/``. Coverage of lines and branches runs in CI from the
-freeze on. Sizes above are first estimates, and the run records in ``runs/`` replace
-them with measurements.
+freeze on. The sizes and the outline above are
+measured on the frozen RTL and its layout; the first estimates that set the plan stand
+beside them where they are kept. Two figures remain estimates: the SRAMs' timing, from a
+typical-only view derated by 10%, and their power, 4 mW each beside the view's internal
+power. The release run's record in ``runs/`` gives the figures of the released layout.

@@ -172,6 +172,8 @@ top-pictures:
 	    PICTURE_VIEW=density $(TOP_PICTURE)
 	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(TOP_PICTURES)/routed.png \
 	    PICTURE_VIEW=routed $(TOP_PICTURE)
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$(TOP_PICTURES)/routed_small.png \
+	    PICTURE_VIEW=routed PICTURE_RESOLUTION=1.0 $(TOP_PICTURE)
 
 $(TOP_TILE_LEF):
 	@echo "The top needs the tile's abstract $@; build the tile first." >&2

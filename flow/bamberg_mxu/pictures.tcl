@@ -1,5 +1,11 @@
 read_db $::env(PICTURE_ODB)
 
+# PICTURE_RESOLUTION is in um per pixel: 0.35 for the run records, 1.0 for the small picture that
+# opens the README.
+if {![info exists ::env(PICTURE_RESOLUTION)]} {
+  set ::env(PICTURE_RESOLUTION) 0.35
+}
+
 # The view is set up inside the GUI's own event loop, so it is passed as a script.
 gui::show {
   gui::fit
@@ -28,5 +34,5 @@ gui::show {
       incr group
     }
   }
-  save_image -resolution 0.35 $::env(PICTURE_PNG)
+  save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
 } false
