@@ -106,6 +106,8 @@ views-margin:
 
 # RELEASE
 # Sign-off with the release bars, where nothing may be open, then the hand-off views of the same build.
+# A release compares its figures with the committed runs/signoff.csv, so it cannot record them: signoff
+# refuses --release with --record.
 release:
-	$(MAKE) signoff SIGNOFF_OPTIONS="--release --record"
+	$(MAKE) signoff SIGNOFF_OPTIONS=--release
 	$(MAKE) views

@@ -85,7 +85,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` in full on the tile and then the top, then the project's own checks |
-| `make release` | `make signoff` with `signoff run --release --record` at both levels (nothing may be open), then `make views` |
+| `make release` | `make signoff` with `signoff run --release` at both levels (nothing may be open, and the figures are compared with `runs/signoff.csv`), then `make views` |
 | `make views` | writes the hand-off views of both levels into `build/views` (GDS, LEF, Liberty at SS, FF and TT, routed netlist, SPEF, SDC of both modes, checksums) and the block's reports: per-instance slack and clock insertion delay, the margin its views need, the result-pin order and the scan chains; it reads the sign-off runs, so `make signoff` comes first |
 | `make block-margin` | the block's port paths timed with its Liberty views and flat, at SS and FF, and the margin a user of the views needs |
 | `make result-pins`, `make scan-chains` | the result-pin order read from the routed database, and the 17 chains traced through the stitched netlists |
