@@ -6,8 +6,9 @@ bamberg-mxu is delivered as a hardened L-shaped block that contains 16 instances
 hardened ``mxu_tile`` and eight SRAM macros. The chip places eight of these blocks in each
 compute core. These notes give what the chip team needs to place, connect and time it, as
 measured on the signed-off layout. Ports and protocols are in the interface specification.
-The figures come from the build named in the README, whose ``make views`` writes every
-file named here.
+The figures come from the release run of release 1.0 (``make release`` from a clean
+checkout of commit ``5ee83cb``), whose ``make views`` wrote every file named here; its
+reports are also in ``runs/handoff/``.
 
 Outline
 =======

@@ -382,3 +382,14 @@ does not give the figure.
      - 0
      - 3,850
      - ``2026-12-24-eco-route-cuts.rst``
+   * - 2026-12-24
+     - both
+     - release 1.0: ``make release`` from a clean checkout of ``5ee83cb``, ``signoff run --release`` at both levels, own checks, hand-off views; layouts equal to the fifteenth run's
+     - GDS, release run: **SIGNOFF PASS** at both levels with ``--release``
+     - +16.6
+     - -
+     - +3.1 (FF)
+     - -
+     - 0
+     - 3,850
+     - ``2026-12-24-release-1.0.rst``

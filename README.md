@@ -9,45 +9,67 @@ which holds the command sequencer, eight 256x64 SRAMs, the operand network, the
 result gather and a node of the core's register ring. The outline is an L: a 3:2
 rectangle less its northeast quarter.
 
-![Routed top on the L outline](runs/bamberg_mxu_routed.png)
+![The routed top on its L outline, the tiles as abstracts and the notch in the
+northeast](runs/bamberg_mxu_routed_small.png)
 
-Both levels are signed off: `signoff` says SIGNOFF PASS on the tile (`mxu_tile`) and on
-the top (`bamberg_mxu`), each in a full run of both modes at every corner. The top passed
-(thirteenth run) after a routed ECO that moves the clocks of port registers near the skew
-limit and mends slew and hold, with extra hold on paths from the tiles, and a threshold
-trim that reads the ECO's routed wires and mends what they show by swapping cells'
-threshold flavours (`runs/2026-12-23-threshold-trim.rst`). The top's constraints derate
-the early delays of the tile's view by 0.90, so that its hold check on paths from the
-tiles stays within the ECO's margin of flat timing (`make view-margin` passes). The
-project's flat timing of both routed netlists meets every figure. Hold at FF (+3.1 ps)
-passes with little room. `make signoff` rebuilt this layout in one go from a clean
-checkout, with the same figures (`runs/2026-12-23-clean-signoff-trim-flow.rst`). The RTL
-is frozen at commit `605299c`.
+## Release 1.0
+
+This is release 1.0 of bamberg-mxu, built from commit `5ee83cb`. `make release` ran
+once, in one go, from a clean checkout of that commit with an empty build folder, in
+4:01 h (`runs/2026-12-24-release-1.0.rst`): `signoff run --release` says **SIGNOFF
+PASS** on the tile (`mxu_tile`) and on the top (`bamberg_mxu`), every own check passed,
+and `make views` wrote the hand-off views and the block's reports. The figures in this
+README come from that run. The commits after `5ee83cb` change documents, run records and
+the picture script only, none of the build's inputs.
+
+Closed:
+
+- function and throughput against the model, coverage and mutants, and the design
+  review's faults, each caught by the run that the review names;
+- sign-off of both levels in both modes at every corner on the frozen outline, with the
+  levels check at the top, and flat timing of both routed netlists together;
+- the hand-off: GDS, LEF, Liberty at SS, TT and FF, routed netlists, SPEF and the SDCs of
+  both modes for each level, the per-instance slack report, the clock insertion delay,
+  the result-pin order and the scan chains (copies of the reports in `runs/handoff/`),
+  and the block's views measured against flat timing (`doc/integration.rst`).
+
+Open (see Open items): margins that pass with little room (hold at FF +3.1 ps, port skew
+56.0 of 62.5 ps, clock slew 54.5 of 60 ps); the block's Liberty views read optimistic at
+its ports, by a measured margin that a user adds; the SRAMs' timing and power are
+estimates; the routed ECO judges its changes before their route; the router can cut a
+wire inside a pin.
+
+The layout closed (thirteenth run) after a routed ECO that moves the clocks of port
+registers near the skew limit and mends slew and hold, with extra hold on paths from the
+tiles, and a threshold trim that reads the ECO's routed wires and mends what they show by
+swapping cells' threshold flavours (`runs/2026-12-23-threshold-trim.rst`). The top's
+constraints derate the early delays of the tile's view by 0.90, so that its hold check on
+paths from the tiles stays within the ECO's margin of flat timing (`make view-margin`
+passes). The RTL is frozen at commit `605299c`.
 
 ## Targets and results
 
-The figures come from the fifteenth sign-off run: full `signoff` runs of both levels
-(`make signoff SIGNOFF_OPTIONS=--record`, with the design review's faults and the frozen
-outline goals) at commit `a206d45`, on a top rebuilt from the ECO stage after the ECO
-route fix, and the own checks that followed (`runs/2026-12-24-eco-route-cuts.rst`). Every
-recorded figure equals that of `make signoff` from a clean checkout of `e700e17`
-(`runs/2026-12-23-clean-signoff-trim-flow.rst`) except hold at FF, 3.142 ps against 3.144.
-Rows that name an earlier run give figures that this run repeated.
+The figures come from the release run: `make release` from a clean checkout of commit
+`5ee83cb` (`signoff run --release` at both levels with the design review's faults and the
+frozen outline goals, the own checks, `make views`), and `make view-margin`, run by hand
+on the same build once its sign-off reports were written (`runs/2026-12-24-release-1.0.rst`). Every figure that `signoff` reports
+equals the fifteenth sign-off run's, and the layouts are the same as that run's. A row that
+names an earlier run gives a figure that the release run did not measure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function | bit-exact against the model, both rounding modes, both operand and drain orders | 10 of 10 bench runs pass at both levels | `signoff --only bench` |
-| throughput | one 16x16xK product every K cycles, K = 16 to 256 | `cycles_per_k` 1.000 | workload run |
-| coverage | 90% of lines and branches | 100%, 100% at both levels | tile sign-off; `make test` |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% (no survivor) | `runs/2026-12-21-mutants.rst` |
-| design review faults | each RTL fault caught by the run that the review names | 11 of 11 (3 at the tile, 8 at the top) | `signoff` faults check; `doc/design_review.rst` |
-| tile sign-off | SIGNOFF PASS | **PASS**, 28 checks, the outline goal included | `runs/2026-12-24-eco-route-cuts.rst` |
+| function | bit-exact against the model, both rounding modes, both operand and drain orders | 10 of 10 bench runs pass at both levels | `runs/2026-12-24-release-1.0.rst` (`bench`) |
+| throughput | one 16x16xK product every K cycles, K = 16 to 256 | `cycles_per_k` 1.000 | `runs/2026-12-24-release-1.0.rst` (workload run) |
+| coverage | 90% of lines and branches | 100%, 100% at both levels | `runs/2026-12-24-release-1.0.rst` (`coverage`) |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% (no survivor) | `runs/2026-12-24-release-1.0.rst` (`mutants`); survivors in `runs/2026-12-21-mutants.rst` |
+| design review faults | each RTL fault caught by the run that the review names | 11 of 11 (3 at the tile, 8 at the top) | `runs/2026-12-24-release-1.0.rst` (`faults`); `doc/design_review.rst` |
+| tile sign-off | SIGNOFF PASS | **PASS** with `--release`, 29 checks, the outline goal and the lock included | `runs/2026-12-24-release-1.0.rst` |
 | tile setup, routed | met at SS with 5% OCV | +78.5 ps at SS | same |
-| tile hold, routed | met at SS and FF | +34.1 ps at SS, +14.8 ps at FF | `runs/2026-12-21-tile-scan-enable.rst` (the same figures again) |
+| tile hold, routed | met at SS and FF | +34.1 ps at SS, +14.8 ps at FF | same |
 | tile static IR drop | 1% of the 3% budget | 0.24% | same |
 | tile DRC, LVS, routing, slew | clean | clean | same |
-| tile utilization | 58% | 58.0% at the floorplan, 62.4% routed | `runs/2026-12-21-tile-route.rst`, top check |
-| top sign-off | SIGNOFF PASS | **PASS**, 30 checks, the outline goal and the levels check included | `runs/2026-12-24-eco-route-cuts.rst` |
+| tile utilization | 58% | 58.0% at the floorplan, 62.4% routed (fill, tap and decap cells not counted) | `runs/2026-12-21-tile-route.rst`; top check in `runs/2026-12-24-release-1.0.rst` |
+| top sign-off | SIGNOFF PASS | **PASS** with `--release`, 31 checks, the outline goal, the lock and the levels check included | `runs/2026-12-24-release-1.0.rst` |
 | top setup, routed | met at SS with 5% OCV | met: +16.6 ps at SS, +218.3 ps at TT, +299.1 ps at FF | same |
 | top hold, routed | met at SS and FF | met: +22.7 ps at SS, +11.0 ps at TT, +3.1 ps at FF | same |
 | top pin slew, capacitance | at most 320 ps, Liberty's | met: worst 291.8 ps at SS, 11.7 fF | same |
@@ -57,14 +79,14 @@ Rows that name an earlier run give figures that this run repeated.
 | top DRC | clean | clean (0 judged markers) | same |
 | flat timing, 16 instances | operand and drain paths met | met at SS and FF; worst setup +537.2 ps, worst hold +20.1 ps at FF | same |
 | flat timing, whole design | met | met: setup +4.7 ps, hold +25.0 ps at SS and +3.1 ps at FF | same |
-| tile view against flat timing | hold excess within the ECO's 20 ps | 15.0 ps at SS, 6.7 ps at FF (`make view-margin`) | `runs/2026-12-24-eco-route-cuts.rst` |
-| scan shift, routed netlists | every chain shifts | 17 of 17 chains on the top's signed-off netlists, 4 of 4 on the tile's | `runs/2026-12-24-eco-route-cuts.rst` |
-| SLVT share | at most 28% of all cells | 0% in the tile, 0.6% over all (2,749 of 451,557 cells) | `flow/scripts/check_top.py` |
-| channels between tiles | at most 12 um | 10.0 um (20 channels) | `flow/scripts/check_top.py` |
-| pin sides, macro orientation, notch, routing layers | as the requirements give | met on the routed top | `flow/scripts/check_top.py` |
-| outline | at most 180,400 um² at the top, 5,900 um² at the tile (frozen outline) | 520.08 x 346.72 um (180,322 um²), tile 76.68 um square (5,880 um²) | `signoff` goals |
-| tile size | about 22,000 cells | 24,880 at synthesis, 26,726 routed | `runs/2026-12-21-trial-synthesis.rst` |
-| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 23,941 routed (fill, tap and decap cells not counted) | `flow/scripts/check_top.py` |
+| tile view against flat timing | hold excess within the ECO's 20 ps | 15.0 ps at SS, 6.7 ps at FF (`make view-margin`) | `runs/2026-12-24-release-1.0.rst` |
+| scan shift, routed netlists | every chain shifts | 17 of 17 chains on the top's signed-off netlists, 4 of 4 on the tile's | `runs/2026-12-24-release-1.0.rst` |
+| SLVT share | at most 28% of all cells | 0% in the tile, 0.6% over all (2,749 of 451,557 cells) | `runs/2026-12-24-release-1.0.rst` (`flow/scripts/check_top.py`) |
+| channels between tiles | at most 12 um | 10.0 um (20 channels) | `runs/2026-12-24-release-1.0.rst` (`flow/scripts/check_top.py`) |
+| pin sides, macro orientation, notch, routing layers | as the requirements give | met on the routed top | `runs/2026-12-24-release-1.0.rst` (`flow/scripts/check_top.py`) |
+| outline | at most 180,400 um² at the top, 5,900 um² at the tile (frozen outline) | 520.08 x 346.72 um (180,322 um²), tile 76.68 um square (5,880 um²) | `runs/2026-12-24-release-1.0.rst` (`goals`) |
+| tile size | about 22,000 cells | 24,880 at synthesis, 26,726 routed | `runs/2026-12-24-release-1.0.rst` |
+| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 23,941 routed (fill, tap and decap cells not counted) | `runs/2026-12-24-release-1.0.rst` |
 
 ## Using the repository
 
@@ -77,8 +99,8 @@ both levels, the tile's flow through placement with the floorplan, supply and sc
 (`flow/scripts/check_floorplan.py`), the top's floorplan on the placed tile's views with
 its outline, pin, macro and channel check (`flow/scripts/check_top.py`), the four-state
 reset simulation, the scan shift simulation of the placed tile, the top's synthesis, and
-`signoff run --early` at both levels. It took 9.2 minutes on a clean clone with an
-empty HOME at commit `200527b`.
+`signoff run --early` at both levels. It took 9.8 minutes (588 s) on a clean clone of
+the release commit `5ee83cb` with an empty HOME, while `make views` ran beside it.
 
 Other targets:
 
@@ -101,12 +123,11 @@ stage whose scripts, settings or tile views changed loses its results and those 
 stages after it, and results whose inputs are unchanged are kept, whatever the files'
 dates. A stage that its stamps record as current is not handed to ORFS at all, whose own
 date rules once ran the tile's finishing stage again and rewrote its signed-off GDS. `make
-views` completed in one go on the signed-off top (thirteenth run). `make signoff` ran in
-one go from a clean checkout of commit `e700e17` with an empty build folder: 4:10 h, both
-levels SIGNOFF PASS, every own check passed, and every recorded figure came out equal to
-the thirteenth run's (`runs/2026-12-23-clean-signoff-trim-flow.rst`). An earlier clean
-run on the ninth run's flow also matched its layouts byte for byte
-(`runs/2026-12-23-clean-signoff.rst`).
+release` ran in one go from a clean checkout of commit `5ee83cb` with an empty build folder
+(4:01 h, `runs/2026-12-24-release-1.0.rst`), and its netlists, SPEFs and GDS (dates
+aside) were byte for byte those of the fifteenth run's build on the same machine. An
+earlier clean `make signoff` at commit `e700e17`, on another machine, gave every recorded
+figure of the thirteenth run again (`runs/2026-12-23-clean-signoff-trim-flow.rst`).
 
 Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS
 counts), OpenROAD-flow-scripts in `$FLOW_HOME` with the ASAP7 platform, Yosys with
@@ -148,6 +169,10 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
 - The block's Liberty views read optimistic at its ports against flat timing: by up to
   46 ps of setup at SS, 50 ps of hold at SS and 30 ps at FF on functional ports (more on
   scan ports). The integration notes give the margin to add (`make block-margin`).
-- The clean rebuild of the current flow ran on a new machine, so its GDS, netlists and
-  SPEFs could not be compared byte for byte with the thirteenth run's. Its sign-off
-  figures and the top's four layout pictures are equal to that run's.
+- The SRAMs' timing comes from a typical-only view derated by 10% at every corner, and
+  their power from the view's internal power plus 4 mW each: slack on the paths into and
+  out of the SRAMs, the block's power and the static IR drop are estimates until the
+  macro has views at SS and FF and a full power model.
+- `signoff`'s LVS traces the GDS's metal and vias to the cells' pins and extracts no
+  device, since the kit has no LVS deck, and the kit has no antenna rules; both are
+  `signoff`'s own notes.
