@@ -19,8 +19,8 @@ once, in one go, from a clean checkout of that commit with an empty build folder
 4:01 h (`runs/2026-12-24-release-1.0.rst`): `signoff run --release` says **SIGNOFF
 PASS** on the tile (`mxu_tile`) and on the top (`bamberg_mxu`), every own check passed,
 and `make views` wrote the hand-off views and the block's reports. The figures in this
-README come from that run. The commits after `5ee83cb` change documents, run records and
-the picture script only, none of the build's inputs.
+README come from that run. The commits after `5ee83cb` change documents and run records
+only, none of the build's inputs.
 
 Closed:
 
