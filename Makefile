@@ -8,20 +8,27 @@ include flow/bamberg_mxu.mk
 include scripts/checks.mk
 include scripts/flat_timing.mk
 include scripts/block_margin.mk
+include scripts/block_views.mk
+include scripts/block_lef.mk
 include scripts/handoff.mk
+include scripts/handoff_sdc.mk
 
 LEVELS = mxu_tile bamberg_mxu
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants,faults
 
-.PHONY: test model-test cases function early floorplan-check lint
+.PHONY: test model-test script-test cases function early floorplan-check lint
 
 # CONTINUOUS INTEGRATION
 # The function checks, the tile's placement and the top's synthesis are independent, so 'make -j3 test' runs
 # them side by side.
-test: model-test function early floorplan-check reset-xcheck scan-shift-tile
+test: model-test script-test function early floorplan-check reset-xcheck scan-shift-tile
 
 model-test:
 	$(PYTHON) -m pytest -q -p no:cacheprovider model
+
+# The hand-off scripts on handmade cases, without a build or the kit
+script-test:
+	$(PYTHON) -m pytest -q -p no:cacheprovider tests
 
 cases:
 	$(PYTHON) tests/cases/generate_cases.py
@@ -71,38 +78,40 @@ own-checks: signoff-bamberg_mxu
 # GDS, LEF, Liberty for each corner, the routed netlist, the SPEF of the final extraction and the
 # SDCs of both modes, for each level, with a list of checksums. The block's reports are read from the
 # sign-off runs' netlists and SPEFs and from the routed database, so that 'make signoff' must come
-# first: the per-instance slack and the clock insertion delay (flat timing), the margin that the
-# block's views need, the result-pin order and the scan chains.
+# first: the per-instance slack and the clock insertion delay (flat timing), the block views' margin
+# against flat timing, the result-pin order and the scan chains. The GDS and SPEF copies carry no build
+# date, so that the checksums identify the layout.
 VIEWS = build/views
 VIEWS_WORK = build/handoff
+VIEWS_DATES = $(PYTHON) scripts/strip_dates.py
 
 views: tile-views top-views
 	rm -rf $(VIEWS) $(VIEWS_WORK)
 	mkdir -p $(VIEWS)/mxu_tile $(VIEWS)/bamberg_mxu
-	cp $(TILE_RESULTS)/6_final.gds $(VIEWS)/mxu_tile/mxu_tile.gds
+	$(VIEWS_DATES) $(TILE_RESULTS)/6_final.gds $(VIEWS)/mxu_tile/mxu_tile.gds
+	$(VIEWS_DATES) $(TILE_RESULTS)/6_final.spef $(VIEWS)/mxu_tile/mxu_tile.spef
 	cp $(TILE_RESULTS)/6_final.v $(VIEWS)/mxu_tile/mxu_tile.v
-	cp $(TILE_RESULTS)/6_final.spef $(VIEWS)/mxu_tile/mxu_tile.spef
 	cp $(addprefix $(TILE_RESULTS)/, mxu_tile.lef mxu_tile_slow.lib mxu_tile_fast.lib mxu_tile_typical.lib) $(VIEWS)/mxu_tile/
-	cp constraints/mxu_tile.func.sdc constraints/mxu_tile.shift.sdc $(VIEWS)/mxu_tile/
-	cp $(TOP_RESULTS)/6_final.gds $(VIEWS)/bamberg_mxu/bamberg_mxu.gds
+	$(VIEWS_DATES) $(TOP_RESULTS)/6_final.gds $(VIEWS)/bamberg_mxu/bamberg_mxu.gds
+	$(VIEWS_DATES) $(TOP_RESULTS)/6_final.spef $(VIEWS)/bamberg_mxu/bamberg_mxu.spef
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/bamberg_mxu/bamberg_mxu.v
-	cp $(TOP_RESULTS)/6_final.spef $(VIEWS)/bamberg_mxu/bamberg_mxu.spef
-	cp $(addprefix $(TOP_VIEWS_DIR)/, bamberg_mxu.lef bamberg_mxu_slow.lib bamberg_mxu_fast.lib bamberg_mxu_typical.lib) $(VIEWS)/bamberg_mxu/
-	cp constraints/bamberg_mxu.func.sdc constraints/bamberg_mxu.shift.sdc $(VIEWS)/bamberg_mxu/
-	$(MAKE) -j2 views-flat views-margin
+	$(MAKE) block-lef BLOCK_LEF_IN=$(TOP_VIEWS_DIR)/bamberg_mxu.lef BLOCK_LEF_OUT=$(VIEWS)/bamberg_mxu/bamberg_mxu.lef
+	$(MAKE) block-lef-check BLOCK_LEF=$(VIEWS)/bamberg_mxu/bamberg_mxu.lef
+	$(MAKE) handoff-sdc HANDOFF_SDC_OUT=$(abspath $(VIEWS_WORK))/sdc
+	$(MAKE) sdc-check HANDOFF_SDC_OUT=$(abspath $(VIEWS_WORK))/sdc SDC_CHECK_OUT=$(abspath $(VIEWS_WORK))/sdc_check
+	cp $(VIEWS_WORK)/sdc/mxu_tile.*.sdc $(VIEWS)/mxu_tile/
+	cp $(VIEWS_WORK)/sdc/bamberg_mxu.*.sdc $(VIEWS_WORK)/sdc_check/sdc_check.txt $(VIEWS)/bamberg_mxu/
+	$(MAKE) -j3 views-flat block-views BLOCK_VIEWS_RAW=$(TOP_VIEWS_DIR) BLOCK_VIEWS_OUT=$(abspath $(VIEWS))/bamberg_mxu \
+	    BLOCK_VIEWS_WORK=$(abspath $(VIEWS_WORK))/block_views
 	$(MAKE) result-pins scan-chains HANDOFF_OUT=$(abspath $(VIEWS))/bamberg_mxu
 	cp $(addprefix $(VIEWS_WORK)/flat/, instance_slack.txt instance_slack.csv clock_insertion.txt) $(VIEWS)/bamberg_mxu/
-	cp $(VIEWS_WORK)/block_margin/block_margin.txt $(VIEWS_WORK)/block_margin/block_margin.csv $(VIEWS)/bamberg_mxu/
 	cd $(VIEWS) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS
 	git rev-parse HEAD > $(VIEWS)/COMMIT
 
-.PHONY: views-flat views-margin
+.PHONY: views-flat
 
 views-flat:
 	$(MAKE) flat-timing FLAT_OUT=$(abspath $(VIEWS_WORK))/flat FLAT_OPTIONS="--require-met --jobs 3"
-
-views-margin:
-	$(MAKE) block-margin BLOCK_MARGIN_VIEWS=$(abspath $(VIEWS))/bamberg_mxu BLOCK_MARGIN_OUT=$(abspath $(VIEWS_WORK))/block_margin
 
 # RELEASE
 # Sign-off with the release bars, where nothing may be open, then the hand-off views of the same build.

@@ -26,9 +26,21 @@ and a 10 um channel.
    * - bounding rectangle
      - (0, 0) to (520.08, 346.72)
    * - notch (vector unit)
-     - (260.04, 173.36) to (520.08, 346.72), blocked for cells and for every routing layer
+     - (260.04, 173.36) to (520.08, 346.72), free on every layer
    * - inner corner of the L
      - (260.04, 173.36)
+   * - footprint (area in the Liberty views)
+     - 135,241.6 um², the L, three quarters of the 180,322.1 um² rectangle
+
+The LEF's ``SIZE`` is the bounding rectangle, because the kit's technology LEF defines no
+overlap layer. The L is carried by the obstructions instead. On every layer that the block
+uses, two rectangles cover the L and nothing covers the notch. Around each pin, signal and
+supply, the obstruction on the pin's own layer is cut back by the layer's widest spacing in the
+technology LEF (0.072 um on M4 and M5, 1.0 um on M8 and M9) and the cut runs out to the
+edge that the pin sits on, so the result pins are reached from the notch on their own layer.
+The chip's placement must therefore accept the vector unit inside the block's ``SIZE``
+rectangle, in the notch. The obstruction on the Pad layer is not cut over the M9 supply
+pins.
 
 The block routes signals on M2 to M7, and its power grid uses M8 and M9 (``VDD`` and
 ``VSS`` pins on M9 in the LEF). The tiles route on M1 to M5 only, and the block routes over

@@ -111,21 +111,30 @@ top-final: top-trim
 	$(call TOP_STAGE,final,finish)
 
 # HAND-OFF VIEWS
-# The top's timing views are written one corner per session, from the routed database and its SPEF.
+# The top's timing models are written one corner and one mode per session, from the routed database and
+# its SPEF. The hand-off views are made from them in 'make views'.
 TOP_VIEWS_DIR = $(TOP_WORK)/views
 TOP_VIEWS_RUN = TOP_VIEWS=1 VIEWS_DIR=$(TOP_VIEWS_DIR) \
     $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/bamberg_mxu/write_views.tcl
+TOP_VIEWS_func = VIEWS_MODE=func VIEWS_SDC=$(TOP_ROOT)/constraints/bamberg_mxu.func.sdc VIEWS_TIMED_PORTS=
+TOP_VIEWS_shift = VIEWS_MODE=shift VIEWS_SDC=$(TOP_ROOT)/constraints/bamberg_mxu.shift.sdc VIEWS_TIMED_PORTS=scan_en
 
 top-views: top-final
 	rm -rf $(TOP_VIEWS_DIR)
 	mkdir -p $(TOP_VIEWS_DIR)
-	VIEWS_CORNER=slow $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_slow
-	VIEWS_CORNER=fast $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_fast
-	VIEWS_CORNER=typical $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_typical
+	$(TOP_VIEWS_func) VIEWS_CORNER=slow $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_func_slow
+	$(TOP_VIEWS_func) VIEWS_CORNER=fast $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_func_fast
+	$(TOP_VIEWS_func) VIEWS_CORNER=typical $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_func_typical
+	$(TOP_VIEWS_shift) VIEWS_CORNER=slow $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_shift_slow
+	$(TOP_VIEWS_shift) VIEWS_CORNER=fast $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_shift_fast
+	$(TOP_VIEWS_shift) VIEWS_CORNER=typical $(TOP_VIEWS_RUN) RUN_LOG_NAME_STEM=views_shift_typical
 	test -s $(TOP_VIEWS_DIR)/bamberg_mxu.lef
-	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_slow.lib
-	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_fast.lib
-	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_typical.lib
+	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_func_slow.lib
+	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_func_fast.lib
+	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_func_typical.lib
+	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_shift_slow.lib
+	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_shift_fast.lib
+	test -s $(TOP_VIEWS_DIR)/bamberg_mxu_shift_typical.lib
 
 # FLOORPLAN AND TARGET CHECK
 # The routed top is held to the outline, pin sides, macro orientation, channel widths, routing layers

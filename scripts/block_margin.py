@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Slack that the block's timing views give its port paths, against flat timing.
-
-The chip times bamberg_mxu with the Liberty views that write_timing_model writes for it. Each view holds
-one table for each arc, from the late path inside the block, and reads no derate on its check arcs, so it
-can read more slack at the ports than the block has.
-"""
+"""Slack that the block's timing views give its port paths, against flat timing."""
 import argparse
 import csv
 import math
@@ -15,6 +10,7 @@ import statistics
 import subprocess
 import sys
 import time
+from concurrent.futures import ThreadPoolExecutor
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
@@ -28,13 +24,14 @@ INSTANCE = "u_block"
 TILE_COUNT = 16
 SPEF_MISMATCH = flat_timing.SPEF_MISMATCH
 
-# Checks of each corner
-CORNERS = {"SS": ("max", "min"), "FF": ("min",)}
-CHECKS = [("setup SS", "SS", "max"), ("hold SS", "SS", "min"), ("hold FF", "FF", "min")]
-SESSIONS = [("view", "SS"), ("view", "FF"), ("flat", "SS"), ("flat", "FF")]
+# CHECKS
+CORNERS = {"SS": ("max", "min"), "TT": ("max", "min"), "FF": ("max", "min")}
+CHECKS = [(f"{name} {corner}", corner, side) for name, side in (("setup", "max"), ("hold", "min"))
+          for corner in CORNERS]
+PESSIMISM_NOTED = 30.0
 
 # Scan chains carry data in shift mode only, so their ports are summed up apart from the functional ones.
-SCAN_BUSES = ("scan_in", "scan_out")
+SCAN_BUSES = ("scan_in", "scan_out", "scan_en")
 RESETS = ("rst_n", "ring_rst_n")
 
 
@@ -380,31 +377,47 @@ def excess_of(rows, ports, check):
                    if rows[port][check][1] is not None), reverse=True)
 
 
-def write_report(arguments, table, rows, left_out, unused, facts, wrapper, sdc, elapsed):
+def shown(path):
+    # Files named from the checkout, the build folder or the kit, so that a report reads the same from any build
+    path = Path(os.path.abspath(path))
+    for base in (ROOT, ROOT / "build"):
+        if path.is_relative_to(base):
+            return str(path.relative_to(ROOT))
+    parts = path.parts
+    if "platforms" in parts:
+        return str(Path(*parts[parts.index("platforms"):]))
+    return path.name
+
+
+def view_files(arguments, corner):
+    late, early = arguments.views[corner]
+    return shown(late) if late == early else f"{shown(late)} (late), {shown(early)} (early)"
+
+
+def write_report(arguments, table, rows, left_out, unused, facts, sdc, faults):
     # Inputs read
-    lines = [f"Written by scripts/block_margin.py from the views {arguments.view_ss.name} (SS) and "
-             f"{arguments.view_ff.name} (FF), the netlists {arguments.top_netlist} and {arguments.tile_netlist}",
-             "",
-             f"view SS       {arguments.view_ss}",
-             f"view FF       {arguments.view_ff}",
-             f"top netlist   {arguments.top_netlist}",
-             f"top SPEF      {arguments.top_spef_ss} (SS), {arguments.top_spef_ff} (FF)",
-             f"tile netlist  {arguments.tile_netlist}, in each of {TILE_COUNT} instances",
-             f"tile SPEF     {arguments.tile_spef_ss} (SS), {arguments.tile_spef_ff} (FF)",
-             f"constraints   {arguments.sdc}",
-             f"context       {wrapper.name}, {sdc.name} and the SPEF of its nets, in {arguments.out}",
-             f"run time      {elapsed / 60:.1f} min",
-             "",
-             "excess = slack with the view - slack flat (ps); a positive excess is slack that the view shows and",
-             "flat timing does not.",
-             "",
-             "PORT PATHS",
-             "",
-             f"{'check':<10}{'ports':<14}{'timed':>6}{'worst':>8}{'median':>8}{'flat':>9}{'view':>9}  worst port"]
+    lines = [f"Written by scripts/block_margin.py, {arguments.mode} mode", ""]
+    for corner in CORNERS:
+        lines.append(f"view {corner}       {view_files(arguments, corner)}")
+    lines += [f"top netlist   {shown(arguments.top_netlist)}",
+              f"top SPEF      " + ", ".join(f"{shown(getattr(arguments, f'top_spef_{corner.lower()}'))} ({corner})"
+                                            for corner in CORNERS),
+              f"tile netlist  {shown(arguments.tile_netlist)}, in each of {TILE_COUNT} instances",
+              f"tile SPEF     " + ", ".join(f"{shown(getattr(arguments, f'tile_spef_{corner.lower()}'))} ({corner})"
+                                            for corner in CORNERS),
+              f"constraints   {shown(arguments.sdc)}",
+              f"context       {CONTEXT}.v, {sdc.name} and the SPEF of its nets, in the report's folder",
+              "",
+              "excess = slack with the view - slack flat (ps). A positive excess is slack that the view shows and",
+              "flat timing does not; a negative one is pessimism.",
+              "",
+              "PORT PATHS",
+              "",
+              f"{'check':<10}{'ports':<14}{'timed':>6}{'excess':>8}{'median':>8}{'flat':>9}{'view':>9}  worst port"]
     groups = [("inputs", "data", "input"), ("outputs", "data", "output"),
               ("scan inputs", "scan", "input"), ("scan outputs", "scan", "output")]
     # Port paths
-    margins = {}
+    worst = {}
     for check, _, _ in CHECKS:
         label = check
         for title, kind, direction in groups:
@@ -419,39 +432,54 @@ def write_report(arguments, table, rows, left_out, unused, facts, wrapper, sdc, 
             lines.append(f"{label:<10}{title:<14}{len(excess):>6}{value:>8.1f}{median:>8.1f}{flat[0]:>9.1f}"
                          f"{view[0]:>9.1f}  {port}")
             label = ""
-            if value > margins.get((kind, check), (-math.inf,))[0]:
-                margins[(kind, check)] = (value, port, flat)
+            if value > worst.get((kind, check), (-math.inf,))[0]:
+                worst[(kind, check)] = (value, port, flat)
 
-    # Margins
-    lines += ["", "MARGIN TO ADD WITH THE VIEW", "",
-              "The view reads up to this much more slack than flat timing. Time the block's port paths with the view",
-              "and add it as setup or hold uncertainty on the paths into and out of the block (ps, rounded up):",
+    # Summary of each check
+    lines += ["", "EXCESS AND PESSIMISM", "",
+              "Worst excess (most optimistic port), worst and median pessimism of each check over every timed port",
+              "(ps, at 0.1 ps). The limit on the excess is " + (f"{arguments.limit:.1f} ps." if not arguments.measure
+                                                                 else "not applied: figures for calibration only."),
               "",
-              f"{'check':<10}{'functional':>12}{'scan':>8}"]
+              f"{'check':<10}{'ports':>6}{'excess':>9}{'worst pessimism':>17}{'median pessimism':>18}  worst port"]
+    timed = [port for port, *_ in table if port not in unused]
+    noted = []
     for check, _, _ in CHECKS:
-        figures = [max(0, math.ceil(margins[(kind, check)][0])) if (kind, check) in margins else None
-                   for kind in ("data", "scan")]
-        lines.append(f"{check:<10}" + "".join(f"{'-' if figure is None else figure:>{width}}"
-                                                for figure, width in zip(figures, (12, 8))))
+        excess = excess_of(rows, timed, check)
+        if not excess:
+            lines.append(f"{check:<10}{0:>6}  no port timed")
+            continue
+        pessimism = sorted((-value, port) for value, port in excess)
+        lines.append(f"{check:<10}{len(excess):>6}{excess[0][0]:>9.1f}{pessimism[-1][0]:>17.1f}"
+                     f"{statistics.median(value for value, _ in pessimism):>18.1f}  {excess[0][1]}")
+        noted += [(check, port, value) for value, port in pessimism if value > PESSIMISM_NOTED]
+
     # Worst paths
     lines += ["", "WORST FLAT PATHS", ""]
     for check, _, _ in CHECKS:
         for kind in ("data", "scan"):
-            if (kind, check) in margins:
-                value, port, (slack, role, start, end) = margins[(kind, check)]
+            if (kind, check) in worst:
+                value, port, (slack, role, start, end) = worst[(kind, check)]
                 lines.append(f"{check:<10}{port:<16}{value:>7.1f}  {start} -> {end} ({role})")
+
+    # Pessimism beyond the aim
+    lines += ["", f"PORTS MORE THAN {PESSIMISM_NOTED:.0f} PS PESSIMISTIC", ""]
+    if not noted:
+        lines.append("none")
+    for check, port, value in noted:
+        view, flat = rows[port][check]
+        lines.append(f"{check:<10}{port:<16}{value:>7.1f}  flat {flat[2]} -> {flat[3]} ({flat[1]}), "
+                     f"view {view[2]} -> {view[3]}")
 
     # Resets and scan
     lines += ["", "RESETS AND SCAN", ""]
     for port in RESETS:
         if port in rows and port not in unused:
-            roles = sorted({rows[port][check][1][1] for check, _, _ in CHECKS})
+            roles = sorted({rows[port][check][1][1] for check, _, _ in CHECKS if rows[port][check][1]})
             lines.append(f"{port}: timed as data; its flat paths end in {' and '.join(roles)} checks")
-    scan = [port for port, *_ in table if rows[port]["group"] == "scan"]
-    if scan:
-        lines += [f"{span(scan)}: timed with scan_en low, as the view was written. They carry data in",
-                  "shift mode only, but their paths to and from the chains' end registers are the same there."]
-    others = sorted({rows[port][check][1][1] for port, *_ in table if port not in unused for check, _, _ in CHECKS}
+    for port, clock in arguments.timed:
+        lines.append(f"{port}: timed as data on {clock}, without the SDC's case analysis, as the view was written")
+    others = sorted({rows[port][check][1][1] for port in timed for check, _, _ in CHECKS if rows[port][check][1]}
                     - {"setup", "hold"})
     if others:
         lines.append(f"Some flat paths end in {', '.join(others)} checks; see the roles in block_margin.csv.")
@@ -465,6 +493,7 @@ def write_report(arguments, table, rows, left_out, unused, facts, wrapper, sdc, 
     skipped = ", ".join(f"{command} ({count})" for command, count in facts["skipped"].items())
     if skipped:
         lines.append(f"{skipped}: on the block's inner paths, not applied to the context")
+
     # Context
     lines += ["", "CONTEXT", "",
               f"Each input is driven by a {arguments.register} on the port's clock through the SDC's driving cell, and",
@@ -472,6 +501,17 @@ def write_report(arguments, table, rows, left_out, unused, facts, wrapper, sdc, 
               "uncertainty, derates and case analysis are the SDC's, with the clocks asynchronous. The context's",
               "registers take the clock straight from the port while the block's sit behind its tree, so hold into",
               "the block reads negative both ways and only the excess counts. Per-port figures: block_margin.csv."]
+
+    # Verdict
+    lines += ["", "RESULT", ""]
+    if arguments.measure:
+        lines.append("MEASURED (no limit applied)")
+    elif faults:
+        lines += [f"FAIL: {fault}" for fault in faults[:20]]
+        if len(faults) > 20:
+            lines.append(f"FAIL: and {len(faults) - 20} more port paths, listed in block_margin.csv")
+    else:
+        lines.append(f"PASS: no port reads more than {arguments.limit:.1f} ps more slack with the views than flat")
     (arguments.out / "block_margin.txt").write_text("\n".join(lines) + "\n")
 
     # Per-port figures
@@ -487,28 +527,107 @@ def write_report(arguments, table, rows, left_out, unused, facts, wrapper, sdc, 
             values = [port, row["direction"], row["clock"], row["group"]]
             for check, _, _ in CHECKS:
                 view, flat = row[check]
-                if view is None:
+                if view is None or flat is None:
                     values += ["", "", "", "", ""]
                 else:
                     values += [f"{flat[0]:.2f}", f"{view[0]:.2f}", f"{view[0] - flat[0]:.2f}", flat[1], flat[3]]
             writer.writerow(values)
+
+    # Derates and clock ports of the context, which the views' generator reads
+    with (arguments.out / "block_margin_context.csv").open("w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["kind", "name", "value"])
+        for flags, value, patterns in facts["derates"]:
+            if not patterns:
+                writer.writerow(["derate", " ".join(sorted(flags)), f"{value:g}"])
+        for clock, (_, port) in facts["clocks"].items():
+            writer.writerow(["clock", clock, port])
     return lines
+
+
+def faults_of(rows, table, unused, limit):
+    faults = []
+    for check, _, _ in CHECKS:
+        for port, *_ in table:
+            if port in unused or rows[port][check][1] is None:
+                continue
+            excess = rows[port][check][0][0] - rows[port][check][1][0]
+            if round(excess, 1) > limit:
+                faults.append(f"{check} {port} reads {excess:.1f} ps more slack with the view than flat")
+    return faults
+
+
+def view_pair(text):
+    # CORNER=FILE for one view read both ways, CORNER=LATE,EARLY for a pair read with -max and -min
+    corner, _, files = text.partition("=")
+    names = files.split(",")
+    if corner not in CORNERS or len(names) not in (1, 2) or not all(names):
+        raise argparse.ArgumentTypeError(f"expected CORNER=FILE or CORNER=LATE,EARLY with CORNER in "
+                                         f"{' '.join(CORNERS)}, got {text}")
+    return corner, Path(names[0]), Path(names[-1])
+
+
+def timed_port(text):
+    port, _, clock = text.partition("=")
+    if not port or not clock:
+        raise argparse.ArgumentTypeError(f"expected PORT=CLOCK, got {text}")
+    return port, clock
+
+
+def release_cases(facts, timed):
+    # A port timed as data, which the SDC holds by case analysis, takes the given clock for its launch register
+    for port, clock in timed:
+        if port not in facts["cases"]:
+            raise BlockError(f"{port} is not held by the SDC's case analysis, so --timed does not apply")
+        if clock not in facts["clocks"]:
+            raise BlockError(f"--timed {port}={clock}: the SDC creates no clock {clock}")
+        del facts["cases"][port]
+        facts["delays"][port] = [clock]
+
+
+def reused_flat(arguments, corner, settings, log):
+    # Flat sessions depend on the context and the routed design only, so a run on other views can take them
+    # from an earlier run with byte-equal context files and the same settings.
+    earlier = arguments.flat_from / log.name
+    command = earlier.with_suffix(".cmd")
+    if not earlier.is_file() or not command.is_file():
+        raise BlockError(f"--flat-from: {earlier} or its .cmd not found")
+    for name in (f"{CONTEXT}.v", f"{CONTEXT}.sdc", f"{CONTEXT}.spef", "ports.tsv"):
+        if (arguments.flat_from / name).read_bytes() != (arguments.out / name).read_bytes():
+            raise BlockError(f"--flat-from: {name} differs from the earlier run's, so its flat sessions do not apply")
+    expected = "".join(f"{name}={str(value).replace(str(arguments.out), str(arguments.flat_from))}\n"
+                       for name, value in settings.items())
+    if command.read_text().split("\n", 1)[1] != expected:
+        raise BlockError(f"--flat-from: the settings of {command.name} differ from this run's")
+    shutil.copy(earlier, log)
+    shutil.copy(command, log.with_suffix(".cmd"))
 
 
 def main():
     flow_home = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
     platform = flow_home / "platforms/asap7"
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    for name in ("top-netlist", "top-spef-ss", "top-spef-ff", "tile-netlist", "tile-spef-ss", "tile-spef-ff",
-                 "view-ss", "view-ff"):
+    for name in ("top-netlist", "tile-netlist"):
         parser.add_argument(f"--{name}", type=Path, required=True)
+    for level in ("top", "tile"):
+        for corner in CORNERS:
+            parser.add_argument(f"--{level}-spef-{corner.lower()}", type=Path, required=True)
+    parser.add_argument("--view", type=view_pair, action="append", required=True,
+                        help="CORNER=FILE, or CORNER=LATE,EARLY for views read with -max and -min; one per corner")
     parser.add_argument("--sdc", type=Path, default=ROOT / "constraints/bamberg_mxu.func.sdc")
+    parser.add_argument("--mode", default="func", help="name of the SDC's mode, for the report")
+    parser.add_argument("--timed", type=timed_port, action="append", default=[],
+                        help="PORT=CLOCK: time a port that the SDC holds by case analysis as data on CLOCK")
+    parser.add_argument("--limit", type=float, default=0.0, help="largest excess allowed (ps, at 0.1 ps)")
+    parser.add_argument("--measure", action="store_true", help="report the figures without a limit")
+    parser.add_argument("--flat-from", type=Path, help="folder of an earlier run whose flat sessions apply")
     parser.add_argument("--macro-lib", type=Path, action="append",
-                        help="Liberty of a macro, read at both corners (default: fakeram_256x64)")
+                        help="Liberty of a macro, read at every corner (default: fakeram_256x64)")
     parser.add_argument("--register", default="DFFHQNx1_ASAP7_75t_R", help="kit register of the context")
     parser.add_argument("--out", type=Path, required=True, help="folder for the report, the CSV and the logs")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--threads", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=3, help="sta sessions side by side")
     parser.add_argument("--timeout", type=int, default=1800, help="limit for each sta session in seconds")
     arguments = parser.parse_args()
     if not arguments.macro_lib:
@@ -517,17 +636,31 @@ def main():
 
     try:
         # Inputs
-        for name in ("top_netlist", "top_spef_ss", "top_spef_ff", "tile_netlist", "tile_spef_ss",
-                     "tile_spef_ff", "view_ss", "view_ff", "sdc"):
-            setattr(arguments, name, getattr(arguments, name).resolve())
+        arguments.views = {}
+        for corner, late, early in arguments.view:
+            if corner in arguments.views:
+                raise BlockError(f"two views given for {corner}")
+            arguments.views[corner] = (late.absolute(), early.absolute())
+        missing = [corner for corner in CORNERS if corner not in arguments.views]
+        if missing:
+            raise BlockError(f"no view given for {' '.join(missing)}")
+        for late, early in arguments.views.values():
+            flat_timing.require_file(late, "view")
+            flat_timing.require_file(early, "view")
+        names = ["top_netlist", "tile_netlist", "sdc"] + [f"{level}_spef_{corner.lower()}" for level in ("top", "tile")
+                                                          for corner in CORNERS]
+        for name in names:
+            setattr(arguments, name, getattr(arguments, name).absolute())
             flat_timing.require_file(getattr(arguments, name), name.replace("_", " "))
         for path in arguments.macro_lib:
             flat_timing.require_file(path, "macro Liberty")
         if shutil.which(arguments.sta) is None:
             raise BlockError(f"{arguments.sta} not found")
-        arguments.out = arguments.out.resolve()
+        arguments.out = arguments.out.absolute()
         arguments.out.mkdir(parents=True, exist_ok=True)
-        for stale in ("block_margin.txt", "block_margin.csv"):
+        if arguments.flat_from:
+            arguments.flat_from = arguments.flat_from.absolute()
+        for stale in ("block_margin.txt", "block_margin.csv", "block_margin_context.csv"):
             (arguments.out / stale).unlink(missing_ok=True)
 
         # SDC and ports
@@ -542,6 +675,7 @@ def main():
                                 "BLOCK_PORT_LIST": str(port_list), "BLOCK_REGISTER": arguments.register,
                                 "BLOCK_LIBERTY": " ".join(libraries["SS"])}, log, arguments.timeout)
         facts = read_context(log, arguments.sdc)
+        release_cases(facts, arguments.timed)
 
         # Context
         table, left_out = choose_ports(ports, facts)
@@ -555,36 +689,48 @@ def main():
         port_table.write_text("".join("\t".join(row) + "\n" for row in table))
         register_clock, register_data, _ = facts["cells"][("register", arguments.register)]
 
-        # Timing, one session at a time
-        results = {}
-        for mode, corner in SESSIONS:
-            settings = {
-                "BLOCK_MODE": mode,
-                "BLOCK_SIDES": " ".join(CORNERS[corner]),
-                "BLOCK_LIBERTY": " ".join(libraries[corner]),
-                "BLOCK_MACRO_LIBERTY": " ".join(str(path) for path in arguments.macro_lib),
-                "BLOCK_CONTEXT": str(wrapper),
-                "BLOCK_CONTEXT_NAME": CONTEXT,
-                "BLOCK_CONTEXT_SDC": str(sdc),
-                "BLOCK_CONTEXT_SPEF": str(spef),
-                "BLOCK_INSTANCE": INSTANCE,
-                "BLOCK_PORT_TABLE": str(port_table),
-                "BLOCK_REGISTER_CLOCK": register_clock,
-                "BLOCK_REGISTER_DATA": register_data,
-            }
-            if mode == "flat":
-                settings.update({
-                    "BLOCK_TOP_NETLIST": str(arguments.top_netlist),
-                    "BLOCK_TILE_NETLIST": str(arguments.tile_netlist),
-                    "BLOCK_TOP_SPEF": str(getattr(arguments, f"top_spef_{corner.lower()}")),
-                    "BLOCK_TILE_SPEF": str(getattr(arguments, f"tile_spef_{corner.lower()}")),
-                })
+        # Timing sessions
+        sessions = []
+        for mode in ("flat", "view"):
+            for corner in CORNERS:
+                settings = {
+                    "BLOCK_MODE": mode,
+                    "BLOCK_SIDES": " ".join(CORNERS[corner]),
+                    "BLOCK_LIBERTY": " ".join(libraries[corner]),
+                    "BLOCK_MACRO_LIBERTY": " ".join(str(path) for path in arguments.macro_lib),
+                    "BLOCK_CONTEXT": str(wrapper),
+                    "BLOCK_CONTEXT_NAME": CONTEXT,
+                    "BLOCK_CONTEXT_SDC": str(sdc),
+                    "BLOCK_CONTEXT_SPEF": str(spef),
+                    "BLOCK_INSTANCE": INSTANCE,
+                    "BLOCK_PORT_TABLE": str(port_table),
+                    "BLOCK_REGISTER_CLOCK": register_clock,
+                    "BLOCK_REGISTER_DATA": register_data,
+                }
+                if mode == "flat":
+                    settings.update({
+                        "BLOCK_TOP_NETLIST": str(arguments.top_netlist),
+                        "BLOCK_TILE_NETLIST": str(arguments.tile_netlist),
+                        "BLOCK_TOP_SPEF": str(getattr(arguments, f"top_spef_{corner.lower()}")),
+                        "BLOCK_TILE_SPEF": str(getattr(arguments, f"tile_spef_{corner.lower()}")),
+                    })
+                else:
+                    late, early = arguments.views[corner]
+                    settings.update({"BLOCK_VIEW_LATE": str(late), "BLOCK_VIEW_EARLY": str(early)})
+                sessions.append((mode, corner, settings, arguments.out / f"sta_{mode}_{corner}.log"))
+
+        def run(session):
+            mode, corner, settings, log = session
+            if mode == "flat" and arguments.flat_from:
+                reused_flat(arguments, corner, settings, log)
             else:
-                settings["BLOCK_VIEW"] = str(getattr(arguments, f"view_{corner.lower()}"))
-            log = arguments.out / f"sta_{mode}_{corner}.log"
-            print(f"block_margin: timing {mode} at {corner}", flush=True)
-            run_session(arguments, settings, log, arguments.timeout)
-            results[(mode, corner)] = read_paths(log, mode, corner, table, [sdc.name, wrapper.name])
+                print(f"block_margin: timing {mode} at {corner}", flush=True)
+                run_session(arguments, settings, log, arguments.timeout)
+            return read_paths(log, mode, corner, table, [sdc.name, wrapper.name])
+
+        with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
+            found = list(pool.map(run, sessions))
+        results = {(mode, corner): paths for (mode, corner, _, _), paths in zip(sessions, found)}
 
         # Comparison
         rows, problems = compare(table, results)
@@ -599,9 +745,13 @@ def main():
         print(f"block_margin: FAIL, {error}", file=sys.stderr)
         return 1
 
-    lines = write_report(arguments, table, rows, left_out, unused, facts, wrapper, sdc, time.monotonic() - started)
+    faults = [] if arguments.measure else faults_of(rows, table, unused, arguments.limit)
+    lines = write_report(arguments, table, rows, left_out, unused, facts, sdc, faults)
     print("\n".join(lines))
-    print(f"block_margin: report in {arguments.out / 'block_margin.txt'}")
+    print(f"block_margin: {time.monotonic() - started:.0f} s, report in {arguments.out / 'block_margin.txt'}")
+    if faults:
+        print(f"block_margin: FAIL, {len(faults)} port paths read optimistic with the views", file=sys.stderr)
+        return 1
     return 0
 
 

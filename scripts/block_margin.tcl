@@ -312,8 +312,11 @@ proc timing_mode {mode} {
   if {$mode eq "flat"} {
     read_verilog $::env(BLOCK_TILE_NETLIST)
     read_verilog $::env(BLOCK_TOP_NETLIST)
+  } elseif {$::env(BLOCK_VIEW_LATE) eq $::env(BLOCK_VIEW_EARLY)} {
+    read_liberty $::env(BLOCK_VIEW_LATE)
   } else {
-    read_liberty $::env(BLOCK_VIEW)
+    read_liberty -max $::env(BLOCK_VIEW_LATE)
+    read_liberty -min $::env(BLOCK_VIEW_EARLY)
   }
   read_verilog $::env(BLOCK_CONTEXT)
   link_design $::env(BLOCK_CONTEXT_NAME)

@@ -74,7 +74,7 @@ regexp {Found (\d+) partially unannotated} $annotation -> partial
 emit annotation $floating [llength $loaded] $partial [join [lrange $loaded 0 9] " "]
 
 # CONSTRAINTS
-# The SDC's port budgets count from the mean clock arrival, which the sourced helper measures on the
+# The SDC's port budgets count from the mean clock arrival, which the sourced procedure measures on the
 # propagated tree only once the tree is marked as built.
 set ::clock_tree_built 1
 read_sdc $::env(FLAT_SDC)

@@ -1,4 +1,5 @@
 set corner $::env(VIEWS_CORNER)
+set mode $::env(VIEWS_MODE)
 set results $::env(RESULTS_DIR)
 set views $::env(VIEWS_DIR)
 
@@ -17,9 +18,15 @@ if {![info exists ::env(TOP_VIEWS)]} {
   utl::error FLW 341 "TOP_VIEWS must be set, so that the clock ports have no driving cell"
 }
 set ::clock_tree_built 1
-source $::env(TOP_SDC)
+source $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 set_clock_latency -source 0 [all_clocks]
+
+# Shift mode holds the scan enable at 1. Its view times the scan enable as data, so that the chip can
+# time its changes at the shift clock.
+foreach port $::env(VIEWS_TIMED_PORTS) {
+  unset_case_analysis [get_ports $port]
+}
 
 # PARASITICS
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -27,7 +34,9 @@ source $::env(TOP_SCRIPTS)/layer_rc.tcl
 read_spef $results/6_final.spef
 
 # VIEWS
-write_timing_model -library_name bamberg_mxu_$corner -cell_name bamberg_mxu $views/bamberg_mxu_$corner.lib
-if {$corner eq "slow"} {
+# These are the raw models. The hand-off views are made from them by scripts/block_views.py.
+write_timing_model -library_name bamberg_mxu_${mode}_$corner -cell_name bamberg_mxu \
+  $views/bamberg_mxu_${mode}_$corner.lib
+if {$mode eq "func" && $corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/bamberg_mxu.lef
 }

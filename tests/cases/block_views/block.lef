@@ -1,0 +1,3 @@
+MACRO bamberg_mxu
+  SIZE 20 BY 16 ;
+END bamberg_mxu
