@@ -81,6 +81,8 @@ own-checks: signoff-bamberg_mxu
 # first: the per-instance slack and the clock insertion delay (flat timing), the block views' margin
 # against flat timing, the result-pin order and the scan chains. The GDS and SPEF copies carry no build
 # date, so that the checksums identify the layout.
+# A flat sta session of the block takes about 5.4 GB, so the block views time two corners of each mode
+# at once beside flat timing's three: seven sessions, under 40 GB.
 VIEWS = build/views
 VIEWS_WORK = build/handoff
 VIEWS_DATES = $(PYTHON) scripts/strip_dates.py
@@ -102,7 +104,7 @@ views: tile-views top-views
 	cp $(VIEWS_WORK)/sdc/mxu_tile.*.sdc $(VIEWS)/mxu_tile/
 	cp $(VIEWS_WORK)/sdc/bamberg_mxu.*.sdc $(VIEWS_WORK)/sdc_check/sdc_check.txt $(VIEWS)/bamberg_mxu/
 	$(MAKE) -j3 views-flat block-views BLOCK_VIEWS_RAW=$(TOP_VIEWS_DIR) BLOCK_VIEWS_OUT=$(abspath $(VIEWS))/bamberg_mxu \
-	    BLOCK_VIEWS_WORK=$(abspath $(VIEWS_WORK))/block_views
+	    BLOCK_VIEWS_WORK=$(abspath $(VIEWS_WORK))/block_views BLOCK_VIEWS_JOBS=2
 	$(MAKE) result-pins scan-chains HANDOFF_OUT=$(abspath $(VIEWS))/bamberg_mxu
 	cp $(addprefix $(VIEWS_WORK)/flat/, instance_slack.txt instance_slack.csv clock_insertion.txt) $(VIEWS)/bamberg_mxu/
 	cd $(VIEWS) && find . -type f ! -name SHA256SUMS | sort | xargs sha256sum > SHA256SUMS

@@ -317,7 +317,10 @@ Hand-off views
 ==============
 
 ``make views`` writes the views of both levels into ``build/views``, with their checksums
-and the commit.
+and the commit. The GDS and SPEF copies are written without the build's date (GDS
+``BGNLIB`` and ``BGNSTR`` dates set to zero, SPEF ``*DATE ""``, by
+``scripts/strip_dates.py``), so the checksums identify the layout and stay the same from
+one build of it to the next.
 
 .. list-table::
    :header-rows: 1
@@ -330,10 +333,12 @@ and the commit.
      - routed block with the tiles and SRAMs
      - routed tile
    * - LEF
-     - abstract with signal pins, power pins on M9 and obstructions on M1 to M9
+     - abstract with signal pins, power pins on M9, and obstructions that cover the L and
+       leave the notch free
      - abstract with pins on M5
    * - Liberty
-     - timing model of the block at SS, TT and FF, ``func`` mode
+     - late and early timing views at SS, TT and FF in each of the ``func`` and ``shift``
+       modes (``bamberg_mxu_MODE_CORNER_late.lib``, ``..._early.lib``)
      - timing model at SS, TT and FF, used in the block's own build
    * - netlist
      - Verilog after routing, with scan stitched
@@ -342,10 +347,11 @@ and the commit.
      - parasitics of the top level
      - parasitics of the tile
    * - SDC
-     - constraints by mode (``func``, ``shift``)
-     - constraints by mode
+     - stand-alone constraints for each mode and corner (``bamberg_mxu.MODE.CORNER.sdc``)
+     - the same for the tile
    * - reports
-     - per-instance slack, clock insertion delay, view margin, result-pin order, scan chains
+     - per-instance slack, clock insertion delay, view margin of each mode, SDC comparison,
+       result-pin order, scan chains
      - none
 
 The per-instance report (``bamberg_mxu/instance_slack.txt``) gives, for each of the 16
@@ -353,54 +359,98 @@ tile instances, the setup slack at SS of its operand paths (network to tile) and
 paths (tile to gather), their hold at SS and FF, and the worst path of each, timed flat
 across the hierarchy with each instance's own SPEF.
 
+Constraints
+===========
+
+The project's SDCs take their port budgets from the mean clock arrival of the routed
+layout, through a procedure of the sign-off installation. The hand-off SDCs are those
+constraints as the sign-off session resolves them on the routed design, written back by
+``write_sdc`` (``scripts/handoff_sdc.py``). They are standard SDC only, in ps and fF, and
+each port budget names the register that sign-off took as its reference
+(``-reference_pin``). That register differs between corners, so there is one file for each
+level, mode and corner. Load the file of the corner being timed.
+
+``make views`` times each level at SS and FF in both modes, once with the project's SDC and
+once with the hand-off SDC in a session where the sign-off procedure is not defined, and
+requires the same worst setup and hold slack in every path group (``scripts/sdc_check.py``,
+``bamberg_mxu/sdc_check.txt``).
+
 Timing with the views
 =====================
 
-Each Liberty view is written from the routed layout, one corner per session, by
+Load the block's views in pairs, the late view for setup and the early view for hold, in
+the mode being timed and with the hand-off SDC of that mode and corner::
+
+    read_liberty -max bamberg_mxu_func_slow_late.lib
+    read_liberty -min bamberg_mxu_func_slow_early.lib
+
+Give the block instance the same on-chip variation as the block's own sign-off, cell
+derates of 0.95 early and 1.05 late, because the views were measured with them acting on
+their arcs. Each file is safe on its own for its own side. The check arcs are the same in
+both files, while the clock-to-output tables differ.
+
+Each raw model is written from the routed layout, one corner and one mode per session, by
 OpenROAD's ``write_timing_model``. It holds one delay table for each output arc, which
 follows the late path inside the block, and hold checks read that table for the early path
-too. The derates of the chip's constraints also act only on the view's arcs, not on the
-cells and wires inside. Both views therefore read optimistic, and we measured by how much.
+too. The derates act only on the model's arcs, not on the cells and wires inside. The raw
+models therefore read optimistic. In shift mode the scan enable is timed as data on
+``clk``, and the raw model reads its setup 1,341.7 ps optimistic at SS, because the tiles'
+own views are written in functional mode and carry no path to their scan-enable pins.
 
-The tile's view was measured against flat timing on the 144 top registers that the tile's
+The hand-off views are made from the raw models by measurement (``scripts/block_views.py``,
+``make block-views``). Each port is timed in a context of one register, with the SDC's
+driving cell and load, once with the views and once flat with the routed netlists and
+SPEFs, at SS, TT and FF (``make block-margin``). The excess is the view's slack less the
+flat slack. The generator adds each port's setup excess, and 0.1 ps, to the port's setup
+arcs and to its late clock-to-output tables, and its hold excess to its hold arcs and, with
+the opposite sign, to its early clock-to-output tables. Delay shifts are divided by the
+derate that acts on them. A second pass measures the first pass's views and adds what
+remains, and a last run of ``make block-margin`` fails if any port reads more slack with
+the views than flat at 0.1 ps. The tables keep the load dependence of the raw model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - check
+     - raw ``func``
+     - hand-off ``func``
+     - raw ``shift``
+     - hand-off ``shift``
+   * - setup at SS
+     - 88.9 (``scan_in[10]``)
+     - -0.1
+     - 1,341.7 (``scan_en``)
+     - -0.1
+   * - hold at SS
+     - 70.3 (``scan_in[8]``)
+     - -0.1
+     - 70.3 (``scan_in[8]``)
+     - -0.1
+   * - hold at FF
+     - 34.7 (``scan_in[8]``)
+     - -0.1
+     - 34.7 (``scan_in[8]``)
+     - -0.1
+
+The table gives the worst excess over all ports in ps, measured on the release 1.0 layout
+(``bamberg_mxu/block_margin_func.txt`` and ``block_margin_shift.txt`` of the views). With
+the hand-off views the worst and median pessimism of every check, at SS, TT and FF, is
+0.1 ps, and no port reads more than 30 ps less slack than flat. The measurement holds for
+the context's driving cell (BUFx4) and loads (5 fF on result and scan outputs, 10 fF on
+the load and command handshakes).
+
+The checks leave out ``clk`` and ``ring_clk`` (ideal clock ports, as the views are
+written), ``scan_en`` in functional mode (held low) and ``cmd_data[31:12]``, which nothing
+in the block reads. In shift mode the scan enable is launched on ``clk``, so its arcs to
+``ring_clk`` are not measured. The generator moves those only towards pessimism.
+
+The tile's view is measured against flat timing on the 144 top registers that the tile's
 outputs feed (``make view-margin``). With the default early derate it read 12.6 to
 15.1 ps more hold at FF and 22.3 to 29.0 ps more at SS. The block's constraints derate the
 tile's view by 0.90 on early paths, and with that the view reads at most 6.7 ps more hold
 than flat timing at FF and 15.0 ps at SS on the signed-off layout. A user of the tile's
 view can derate it the same way.
-
-The block's view was measured at its ports (``make block-margin``, ``bamberg_mxu/
-block_margin.txt`` of the views). Each port is timed to or from a register outside the
-block, with the SDC's driving cell and load, once with the view and once flat with the
-routed netlists and SPEFs, and the excess is the view's slack less the flat slack.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 25 25 25 25
-
-   * - check
-     - worst excess, functional ports
-     - worst excess, scan ports
-     - margin to add with the view
-   * - setup at SS
-     - 45.2 ps (``rst_n``)
-     - 88.9 ps (``scan_in[10]``)
-     - 46 ps, 89 ps on scan ports
-   * - hold at SS
-     - 49.2 ps (``res_ready``)
-     - 70.3 ps (``scan_in[8]``)
-     - 50 ps, 71 ps on scan ports
-   * - hold at FF
-     - 29.1 ps (``res_ready``)
-     - 34.7 ps (``scan_in[8]``)
-     - 30 ps, 35 ps on scan ports
-
-Time the block's port paths with the view and this margin as uncertainty, or flat with the
-netlists and SPEFs. On inputs nearly all of the excess comes from the derates, which the
-view does not carry inside. On outputs the hold excess is the single late-path table. The
-scan ports carry data only in shift mode, at 10 ns. The margin check leaves out ``clk`` and
-``ring_clk`` (ideal clock ports, as the views were written), ``scan_en`` (held low by the
-SDC) and ``cmd_data[31:12]``, which nothing in the block reads.
 
 Estimates
 =========
