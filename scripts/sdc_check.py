@@ -158,6 +158,9 @@ def main():
                                      f"{number(before):>12}{number(after):>13}  {verdict}")
                         if verdict != "equal":
                             failures.append(f"{level} {mode} {corner} {check} {name} {clock}: {verdict}")
+        verdict = (f"FAIL: {len(failures)} of {len(lines) - 1} groups differ" if failures else
+                   f"PASS: {len(lines) - 1} groups equal within {TOLERANCE_PS} ps")
+        lines += ["", verdict]
         (out / "sdc_check.txt").write_text("\n".join(lines) + "\n")
         print("\n".join(lines))
         if failures:
@@ -165,7 +168,7 @@ def main():
     except (FlatError, OSError) as error:
         print(f"sdc_check: FAIL, {error}", file=sys.stderr)
         return 1
-    print(f"sdc_check: PASS, {len(lines) - 1} groups equal within {TOLERANCE_PS} ps")
+    print(f"sdc_check: PASS, {len(lines) - 3} groups equal within {TOLERANCE_PS} ps")
     return 0
 
 

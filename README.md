@@ -108,8 +108,11 @@ Other targets:
 |---|---|
 | `make signoff` | rebuilds both levels to GDS, runs `signoff` in full on the tile and then the top, then the project's own checks |
 | `make release` | `make signoff` with `signoff run --release` at both levels (nothing may be open, and the figures are compared with `runs/signoff.csv`), then `make views` |
-| `make views` | writes the hand-off views of both levels into `build/views` (GDS, LEF, Liberty at SS, FF and TT, routed netlist, SPEF, SDC of both modes, checksums) and the block's reports: per-instance slack and clock insertion delay, the margin its views need, the result-pin order and the scan chains; it reads the sign-off runs, so `make signoff` comes first |
-| `make block-margin` | the block's port paths timed with its Liberty views and flat, at SS and FF, and the margin a user of the views needs |
+| `make views` | writes the hand-off views of both levels into `build/views` (GDS and SPEF without build dates, the block's LEF with the L in its obstructions, early and late Liberty views of both modes at SS, TT and FF, routed netlists, stand-alone SDCs for each mode and corner, checksums) and the block's reports: per-instance slack and clock insertion delay, the views' margin against flat timing, the SDC comparison, the result-pin order and the scan chains; it reads the sign-off runs, so `make signoff` comes first |
+| `make block-margin` | the block's port paths timed with its Liberty views and flat at SS, TT and FF, in one mode (`BLOCK_MARGIN_MODE=func` or `shift`); fails when a port reads more slack with the views than flat |
+| `make block-views` | the block's early and late Liberty views of both modes, made from `write_timing_model`'s models and the measured excess of each port (`scripts/block_views.py`) |
+| `make block-lef`, `make block-lef-check` | the block's hand-off LEF with the notch free and the pins cleared, and its check |
+| `make handoff-sdc`, `make sdc-check` | the stand-alone SDCs as sign-off resolves them, and their timing against the project's SDCs at SS and FF in both modes |
 | `make result-pins`, `make scan-chains` | the result-pin order read from the routed database, and the 17 chains traced through the stitched netlists |
 | `make own-checks` | four-state reset check, tile and top floorplan checks, scan shift through every chain on the routed netlists, flat timing |
 | `make flat-timing` | flat timing of both levels in sta from the sign-off runs' netlists and SPEFs at SS, TT and FF, per-instance operand and drain slack, clock insertion delay of `clk` and `ring_clk` |
