@@ -384,6 +384,11 @@ the mode being timed and with the hand-off SDC of that mode and corner::
     read_liberty -max bamberg_mxu_func_slow_late.lib
     read_liberty -min bamberg_mxu_func_slow_early.lib
 
+The ``shift`` views time ``scan_en`` as data, so that the chip can time its changes at the
+shift clock. The block's shift SDC holds ``scan_en`` at 1 by case analysis, and a chip
+session that times the scan enable leaves that line out. The ``func`` views hold
+``scan_en`` at 0 and have no arc on it.
+
 Give the block instance the same on-chip variation as the block's own sign-off, cell
 derates of 0.95 early and 1.05 late, because the views were measured with them acting on
 their arcs. Each file is safe on its own for its own side. The check arcs are the same in
