@@ -89,7 +89,7 @@ VIEWS_DATES = $(PYTHON) scripts/strip_dates.py
 
 views: tile-views top-views
 	rm -rf $(VIEWS) $(VIEWS_WORK)
-	mkdir -p $(VIEWS)/mxu_tile $(VIEWS)/bamberg_mxu
+	mkdir -p $(VIEWS)/mxu_tile $(VIEWS)/bamberg_mxu $(VIEWS_WORK)
 	$(VIEWS_DATES) $(TILE_RESULTS)/6_final.gds $(VIEWS)/mxu_tile/mxu_tile.gds
 	$(VIEWS_DATES) $(TILE_RESULTS)/6_final.spef $(VIEWS)/mxu_tile/mxu_tile.spef
 	cp $(TILE_RESULTS)/6_final.v $(VIEWS)/mxu_tile/mxu_tile.v
@@ -98,7 +98,8 @@ views: tile-views top-views
 	$(VIEWS_DATES) $(TOP_RESULTS)/6_final.spef $(VIEWS)/bamberg_mxu/bamberg_mxu.spef
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS)/bamberg_mxu/bamberg_mxu.v
 	$(MAKE) block-lef BLOCK_LEF_IN=$(TOP_VIEWS_DIR)/bamberg_mxu.lef BLOCK_LEF_OUT=$(VIEWS)/bamberg_mxu/bamberg_mxu.lef
-	$(MAKE) block-lef-check BLOCK_LEF=$(VIEWS)/bamberg_mxu/bamberg_mxu.lef
+	set -o pipefail; $(MAKE) -s block-lef-check BLOCK_LEF=$(VIEWS)/bamberg_mxu/bamberg_mxu.lef | tee $(VIEWS_WORK)/lef_check.txt
+	cp $(VIEWS_WORK)/lef_check.txt $(VIEWS)/bamberg_mxu/
 	$(MAKE) handoff-sdc HANDOFF_SDC_OUT=$(abspath $(VIEWS_WORK))/sdc
 	$(MAKE) sdc-check HANDOFF_SDC_OUT=$(abspath $(VIEWS_WORK))/sdc SDC_CHECK_OUT=$(abspath $(VIEWS_WORK))/sdc_check
 	cp $(VIEWS_WORK)/sdc/mxu_tile.*.sdc $(VIEWS)/mxu_tile/
