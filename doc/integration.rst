@@ -6,8 +6,8 @@ bamberg-mxu is delivered as a hardened L-shaped block that contains 16 instances
 hardened ``mxu_tile`` and eight SRAM macros. The chip places eight of these blocks in each
 compute core. These notes give what the chip team needs to place, connect and time it, as
 measured on the signed-off layout. Ports and protocols are in the interface specification.
-The figures come from the release run of release 1.0 (``make release`` from a clean
-checkout of commit ``5ee83cb``), whose ``make views`` wrote every file named here; its
+The figures come from the release run of release 1.1 (``make release`` from a clean
+checkout of commit ``24e5771``), whose ``make views`` wrote every file named here; its
 reports are also in ``runs/handoff/``.
 
 Outline
@@ -438,7 +438,7 @@ the views than flat at 0.1 ps. The tables keep the load dependence of the raw mo
      - 34.7 (``scan_in[8]``)
      - -0.1
 
-The table gives the worst excess over all ports in ps, measured on the release 1.0 layout
+The table gives the worst excess over all ports in ps, measured in the release run of release 1.1
 (``bamberg_mxu/block_margin_func.txt`` and ``block_margin_shift.txt`` of the views). With
 the hand-off views the worst and median pessimism of every check, at SS, TT and FF, is
 0.1 ps, and no port reads more than 30 ps less slack than flat. The measurement holds for

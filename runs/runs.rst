@@ -393,3 +393,14 @@ does not give the figure.
      - 0
      - 3,850
      - ``2026-12-24-release-1.0.rst``
+   * - 2026-12-24
+     - both
+     - release 1.1: ``make release`` from a clean checkout of ``24e5771`` on the flow's stages of a clean build of ``6917263`` (all kept by the stamps); ``signoff run --release`` at both levels, own checks, hand-off views with early and late block views of both modes, the L in the LEF and stand-alone SDCs; layouts equal to release 1.0's
+     - GDS, release run: **SIGNOFF PASS** at both levels with ``--release``
+     - +16.6
+     - -
+     - +3.1 (FF)
+     - -
+     - 0
+     - 3,850
+     - ``2026-12-24-release-1.1.rst``

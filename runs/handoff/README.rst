@@ -2,10 +2,10 @@ Hand-off reports
 ================
 
 These files are copies of the block's reports that ``make views`` wrote into
-``build/views/bamberg_mxu`` in the release run of release 1.0 (``make release`` from a
-clean checkout of commit ``5ee83cb``; record in ``runs/2026-12-24-release-1.0.rst``). Each
-names the script that generated it and the files it read; they are not edited by hand.
-The paths in their headers are those of the release run's checkout and build folder.
+``build/views/bamberg_mxu`` in the release run of release 1.1 (``make release`` from a
+clean checkout of commit ``24e5771``; record in ``runs/2026-12-24-release-1.1.rst``). Each
+names the script that generated it and the files it read, relative to the checkout or the
+build folder; they are not edited by hand.
 
 - ``instance_slack.txt``: per-instance operand and drain slack, flat timing
   (``scripts/flat_timing.py``)
@@ -14,7 +14,13 @@ The paths in their headers are those of the release run's checkout and build fol
 - ``result_pins.txt``: result-pin order from the routed database (``scripts/result_pins.py``)
 - ``scan_chains.txt``: the 17 chains traced through the stitched netlists
   (``scripts/scan_chains.py``)
-- ``block_margin.txt``: the block's Liberty views against flat timing at its ports
-  (``scripts/block_margin.py``)
+- ``block_margin_func.txt``, ``block_margin_shift.txt``: the block's hand-off Liberty views
+  against flat timing at its ports, in each mode (``scripts/block_margin.py``)
+- ``block_margin_func_raw.txt``, ``block_margin_shift_raw.txt``: the same for the raw
+  models of ``write_timing_model``, from which the views are made
+- ``lef_check.txt``: the hand-off LEF's check of the notch and the pins
+  (``scripts/check_block_lef.py``)
+- ``sdc_check.txt``: the hand-off SDCs timed against the project's SDCs
+  (``scripts/sdc_check.py``)
 - ``SHA256SUMS``, ``COMMIT``: the checksums of every file in ``build/views`` and the commit
   that wrote them, from the same run

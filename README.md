@@ -12,15 +12,36 @@ rectangle less its northeast quarter.
 ![The routed top on its L outline, the tiles as abstracts and the notch in the
 northeast](runs/bamberg_mxu_routed_small.png)
 
-## Release 1.0
+## Release 1.1
 
-This is release 1.0 of bamberg-mxu, built from commit `5ee83cb`. `make release` ran
-once, in one go, from a clean checkout of that commit with an empty build folder, in
-4:01 h (`runs/2026-12-24-release-1.0.rst`): `signoff run --release` says **SIGNOFF
-PASS** on the tile (`mxu_tile`) and on the top (`bamberg_mxu`), every own check passed,
-and `make views` wrote the hand-off views and the block's reports. The figures in this
-README come from that run. The commits after `5ee83cb` change documents and run records
-only, none of the build's inputs.
+This is release 1.1 of bamberg-mxu, built from commit `24e5771`. Its layout is release
+1.0's, and only the hand-off views, their reports and the scripts that write them
+changed. `make release` ran once from a clean checkout of that commit in 1:57 h
+(`runs/2026-12-24-release-1.1.rst`): `signoff run --release` says **SIGNOFF PASS** on the
+tile (`mxu_tile`) and on the top (`bamberg_mxu`), every own check passed, and `make views`
+wrote the hand-off views with their checks passing. The build folder held the flow's
+stages from a clean build of commit `6917263`, whose flow inputs are the release commit's,
+so the stage stamps kept every stage to GDS and the run made sign-off, the own checks and
+the views again. Its netlists, SPEFs and GDS equal release 1.0's (the GDS and SPEF once
+their dates are set aside). The figures in this README come from that run.
+
+Changed since release 1.0:
+
+- The block's Liberty views no longer read optimistic. Each mode (`func`, `shift`) has a
+  late view for setup and an early view for hold at SS, TT and FF, made from
+  `write_timing_model`'s model by adding each port's measured excess over flat timing to
+  its arcs. `make block-margin` finds no port with more slack than flat timing in either
+  mode at any corner (worst excess -0.1 ps; it failed on the 1.0 views with 2,753 port
+  paths optimistic, by up to 88.9 ps).
+- The block's LEF covers the L only, leaves the notch free on every layer and clears each
+  pin on its own layer out to its edge, so the result pins are reached from the notch. A
+  check reads the LEF (it failed on the 1.0 LEF on all 131 result pins).
+- The Liberty views give the block's footprint, the L's 135,241.6 um², as its area.
+- The hand-off SDCs stand alone: standard SDC with each port budget's reference register,
+  one file for each level, mode and corner. They time both levels at SS and FF in both
+  modes exactly as the project's SDCs do.
+- The GDS and SPEF copies carry no build date, so `SHA256SUMS` identifies the layout, and
+  the reports name files relative to the checkout or the build folder.
 
 Closed:
 
@@ -28,16 +49,19 @@ Closed:
   review's faults, each caught by the run that the review names;
 - sign-off of both levels in both modes at every corner on the frozen outline, with the
   levels check at the top, and flat timing of both routed netlists together;
-- the hand-off: GDS, LEF, Liberty at SS, TT and FF, routed netlists, SPEF and the SDCs of
-  both modes for each level, the per-instance slack report, the clock insertion delay,
-  the result-pin order and the scan chains (copies of the reports in `runs/handoff/`),
-  and the block's views measured against flat timing (`doc/integration.rst`).
+- the hand-off: GDS, LEF, Liberty at SS, TT and FF, routed netlists, SPEF and stand-alone
+  SDCs for each level, the per-instance slack report, the clock insertion delay, the
+  result-pin order and the scan chains (copies of the reports in `runs/handoff/`); the
+  block's early and late views of both modes read no port optimistic against flat
+  timing, its LEF leaves the notch free, and its SDCs time as the project's
+  (`doc/integration.rst`).
 
 Open (see Open items): margins that pass with little room (hold at FF +3.1 ps, port skew
-56.0 of 62.5 ps, clock slew 54.5 of 60 ps); the block's Liberty views read optimistic at
-its ports, by a measured margin that a user adds; the SRAMs' timing and power are
-estimates; the routed ECO judges its changes before their route; the router can cut a
-wire inside a pin.
+56.0 of 62.5 ps, clock slew 54.5 of 60 ps); the block's views are measured in one context
+of drive and load; the SRAMs' timing and power are estimates; the routed ECO judges its
+changes before their route; the router can cut a wire inside a pin.
+
+Release 1.0 (`runs/2026-12-24-release-1.0.rst`, commit `5ee83cb`) has the same layout.
 
 The layout closed (thirteenth run) after a routed ECO that moves the clocks of port
 registers near the skew limit and mends slew and hold, with extra hold on paths from the
@@ -49,27 +73,27 @@ passes). The RTL is frozen at commit `605299c`.
 
 ## Targets and results
 
-The figures come from the release run: `make release` from a clean checkout of commit
-`5ee83cb` (`signoff run --release` at both levels with the design review's faults and the
-frozen outline goals, the own checks, `make views`), and `make view-margin`, run by hand
-on the same build once its sign-off reports were written (`runs/2026-12-24-release-1.0.rst`). Every figure that `signoff` reports
-equals the fifteenth sign-off run's, and the layouts are the same as that run's. A row that
-names an earlier run gives a figure that the release run did not measure.
+The figures come from the release run of release 1.1: `make release` from a clean checkout
+of commit `24e5771` (`signoff run --release` at both levels with the design review's faults
+and the frozen outline goals, the own checks, `make views`; `runs/2026-12-24-release-1.1.rst`).
+Every figure that `signoff` reports equals release 1.0's and the fifteenth sign-off run's,
+and the layouts are the same as theirs. A row that names an earlier run gives a figure
+that the release run did not measure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| function | bit-exact against the model, both rounding modes, both operand and drain orders | 10 of 10 bench runs pass at both levels | `runs/2026-12-24-release-1.0.rst` (`bench`) |
-| throughput | one 16x16xK product every K cycles, K = 16 to 256 | `cycles_per_k` 1.000 | `runs/2026-12-24-release-1.0.rst` (workload run) |
-| coverage | 90% of lines and branches | 100%, 100% at both levels | `runs/2026-12-24-release-1.0.rst` (`coverage`) |
-| mutants | 85% of 30, 70% of 20 in control | 100%, 100% (no survivor) | `runs/2026-12-24-release-1.0.rst` (`mutants`); survivors in `runs/2026-12-21-mutants.rst` |
-| design review faults | each RTL fault caught by the run that the review names | 11 of 11 (3 at the tile, 8 at the top) | `runs/2026-12-24-release-1.0.rst` (`faults`); `doc/design_review.rst` |
-| tile sign-off | SIGNOFF PASS | **PASS** with `--release`, 29 checks, the outline goal and the lock included | `runs/2026-12-24-release-1.0.rst` |
+| function | bit-exact against the model, both rounding modes, both operand and drain orders | 10 of 10 bench runs pass at both levels | `runs/2026-12-24-release-1.1.rst` (`bench`) |
+| throughput | one 16x16xK product every K cycles, K = 16 to 256 | `cycles_per_k` 1.000 | `runs/2026-12-24-release-1.1.rst` (workload run) |
+| coverage | 90% of lines and branches | 100%, 100% at both levels | `runs/2026-12-24-release-1.1.rst` (`coverage`) |
+| mutants | 85% of 30, 70% of 20 in control | 100%, 100% (no survivor) | `runs/2026-12-24-release-1.1.rst` (`mutants`); survivors in `runs/2026-12-21-mutants.rst` |
+| design review faults | each RTL fault caught by the run that the review names | 11 of 11 (3 at the tile, 8 at the top) | `runs/2026-12-24-release-1.1.rst` (`faults`); `doc/design_review.rst` |
+| tile sign-off | SIGNOFF PASS | **PASS** with `--release`, 29 checks, the outline goal and the lock included | `runs/2026-12-24-release-1.1.rst` |
 | tile setup, routed | met at SS with 5% OCV | +78.5 ps at SS | same |
 | tile hold, routed | met at SS and FF | +34.1 ps at SS, +14.8 ps at FF | same |
 | tile static IR drop | 1% of the 3% budget | 0.24% | same |
 | tile DRC, LVS, routing, slew | clean | clean | same |
-| tile utilization | 58% | 58.0% at the floorplan, 62.4% routed (fill, tap and decap cells not counted) | `runs/2026-12-21-tile-route.rst`; top check in `runs/2026-12-24-release-1.0.rst` |
-| top sign-off | SIGNOFF PASS | **PASS** with `--release`, 31 checks, the outline goal, the lock and the levels check included | `runs/2026-12-24-release-1.0.rst` |
+| tile utilization | 58% | 58.0% at the floorplan, 62.4% routed (fill, tap and decap cells not counted) | `runs/2026-12-21-tile-route.rst`; top check in `runs/2026-12-24-release-1.1.rst` |
+| top sign-off | SIGNOFF PASS | **PASS** with `--release`, 31 checks, the outline goal, the lock and the levels check included | `runs/2026-12-24-release-1.1.rst` |
 | top setup, routed | met at SS with 5% OCV | met: +16.6 ps at SS, +218.3 ps at TT, +299.1 ps at FF | same |
 | top hold, routed | met at SS and FF | met: +22.7 ps at SS, +11.0 ps at TT, +3.1 ps at FF | same |
 | top pin slew, capacitance | at most 320 ps, Liberty's | met: worst 291.8 ps at SS, 11.7 fF | same |
@@ -80,13 +104,16 @@ names an earlier run gives a figure that the release run did not measure.
 | flat timing, 16 instances | operand and drain paths met | met at SS and FF; worst setup +537.2 ps, worst hold +20.1 ps at FF | same |
 | flat timing, whole design | met | met: setup +4.7 ps, hold +25.0 ps at SS and +3.1 ps at FF | same |
 | tile view against flat timing | hold excess within the ECO's 20 ps | 15.0 ps at SS, 6.7 ps at FF (`make view-margin`) | `runs/2026-12-24-release-1.0.rst` |
-| scan shift, routed netlists | every chain shifts | 17 of 17 chains on the top's signed-off netlists, 4 of 4 on the tile's | `runs/2026-12-24-release-1.0.rst` |
-| SLVT share | at most 28% of all cells | 0% in the tile, 0.6% over all (2,749 of 451,557 cells) | `runs/2026-12-24-release-1.0.rst` (`flow/scripts/check_top.py`) |
-| channels between tiles | at most 12 um | 10.0 um (20 channels) | `runs/2026-12-24-release-1.0.rst` (`flow/scripts/check_top.py`) |
-| pin sides, macro orientation, notch, routing layers | as the requirements give | met on the routed top | `runs/2026-12-24-release-1.0.rst` (`flow/scripts/check_top.py`) |
-| outline | at most 180,400 um² at the top, 5,900 um² at the tile (frozen outline) | 520.08 x 346.72 um (180,322 um²), tile 76.68 um square (5,880 um²) | `runs/2026-12-24-release-1.0.rst` (`goals`) |
-| tile size | about 22,000 cells | 24,880 at synthesis, 26,726 routed | `runs/2026-12-24-release-1.0.rst` |
-| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 23,941 routed (fill, tap and decap cells not counted) | `runs/2026-12-24-release-1.0.rst` |
+| block views against flat timing | no port optimistic in setup at SS and hold at SS and FF (0.0 ps at 0.1 ps) | worst excess -0.1 ps at SS, TT and FF in setup and hold, in both modes; worst and median pessimism 0.1 ps (raw models: up to 88.9 ps in `func`, 1,341.7 ps in `shift`) | `runs/2026-12-24-release-1.1.rst` (`make block-margin`) |
+| hand-off LEF | notch free, no pin under an obstruction, result pins reachable from the notch | met: notch free on 16 layers, 855 pin shapes clear, 131 of 131 result pins reachable | `runs/2026-12-24-release-1.1.rst` |
+| hand-off SDCs | stand alone and time as the project's SDCs | 80 of 80 groups equal within 0.01 ps (both levels, both modes, SS and FF) | `runs/2026-12-24-release-1.1.rst` |
+| scan shift, routed netlists | every chain shifts | 17 of 17 chains on the top's signed-off netlists, 4 of 4 on the tile's | `runs/2026-12-24-release-1.1.rst` |
+| SLVT share | at most 28% of all cells | 0% in the tile, 0.6% over all (2,749 of 451,557 cells) | `runs/2026-12-24-release-1.1.rst` (`flow/scripts/check_top.py`) |
+| channels between tiles | at most 12 um | 10.0 um (20 channels) | `runs/2026-12-24-release-1.1.rst` (`flow/scripts/check_top.py`) |
+| pin sides, macro orientation, notch, routing layers | as the requirements give | met on the routed top | `runs/2026-12-24-release-1.1.rst` (`flow/scripts/check_top.py`) |
+| outline | at most 180,400 um² at the top, 5,900 um² at the tile (frozen outline) | 520.08 x 346.72 um (180,322 um²), tile 76.68 um square (5,880 um²) | `runs/2026-12-24-release-1.1.rst` (`goals`) |
+| tile size | about 22,000 cells | 24,880 at synthesis, 26,726 routed | `runs/2026-12-24-release-1.1.rst` |
+| top size | about 10,000 cells | 14,926 at synthesis (sign-off's count), 23,941 routed (fill, tap and decap cells not counted) | `runs/2026-12-24-release-1.1.rst` |
 
 ## Using the repository
 
@@ -94,13 +121,15 @@ The test command, which CI runs from `.ci/run`:
 
     make -j3 test
 
-It runs the model's tests, `signoff run --only lock,design,bench,coverage,mutants,faults` at
-both levels, the tile's flow through placement with the floorplan, supply and scan check
+It runs the model's tests, the hand-off scripts' tests on handmade cases (`tests/`),
+`signoff run --only lock,design,bench,coverage,mutants,faults` at both levels, the tile's
+flow through placement with the floorplan, supply and scan check
 (`flow/scripts/check_floorplan.py`), the top's floorplan on the placed tile's views with
 its outline, pin, macro and channel check (`flow/scripts/check_top.py`), the four-state
 reset simulation, the scan shift simulation of the placed tile, the top's synthesis, and
-`signoff run --early` at both levels. It took 9.8 minutes (588 s) on a clean clone of
-the release commit `5ee83cb` with an empty HOME, while `make views` ran beside it.
+`signoff run --early` at both levels. It took 10.6 minutes (635 s) on a clean clone of
+the release commit `24e5771` with an empty HOME, while the release run's sign-off ran
+beside it.
 
 Other targets:
 
@@ -125,10 +154,12 @@ The flows judge their stages by the content of their inputs
 stage whose scripts, settings or tile views changed loses its results and those of the
 stages after it, and results whose inputs are unchanged are kept, whatever the files'
 dates. A stage that its stamps record as current is not handed to ORFS at all, whose own
-date rules once ran the tile's finishing stage again and rewrote its signed-off GDS. `make
-release` ran in one go from a clean checkout of commit `5ee83cb` with an empty build folder
-(4:01 h, `runs/2026-12-24-release-1.0.rst`), and its netlists, SPEFs and GDS (dates
-aside) were byte for byte those of the fifteenth run's build on the same machine. An
+date rules once ran the tile's finishing stage again and rewrote its signed-off GDS.
+Release 1.0's `make release` ran in one go from a clean checkout of commit `5ee83cb` with
+an empty build folder (4:01 h, `runs/2026-12-24-release-1.0.rst`), and its netlists, SPEFs
+and GDS (dates aside) were byte for byte those of the fifteenth run's build on the same
+machine. In release 1.1's run the stamps kept every stage of a clean build of `6917263`,
+whose flow inputs are those of `24e5771`, and the layouts were again release 1.0's. An
 earlier clean `make signoff` at commit `e700e17`, on another machine, gave every recorded
 figure of the thirteenth run again (`runs/2026-12-23-clean-signoff-trim-flow.rst`).
 
@@ -169,9 +200,12 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
   made two of them again, and the finished database holds them
   (`runs/2026-12-24-eco-route-cuts.rst`). A cut that the router makes and meets within one
   route would still stop it, which has not been seen.
-- The block's Liberty views read optimistic at its ports against flat timing: by up to
-  46 ps of setup at SS, 50 ps of hold at SS and 30 ps at FF on functional ports (more on
-  scan ports). The integration notes give the margin to add (`make block-margin`).
+- The block's Liberty views are measured in one context: each input driven by BUFx4 from
+  a register on its clock, each output captured by a register with the SDC's load, with
+  the block's derates acting on the views' arcs. Other drives and loads use the tables'
+  load dependence from `write_timing_model`, unmeasured. In shift mode the scan enable's
+  arcs to `ring_clk` are not measured, and the generator moves them only towards
+  pessimism. The LEF's Pad-layer obstruction is not cut over the M9 supply pins.
 - The SRAMs' timing comes from a typical-only view derated by 10% at every corner, and
   their power from the view's internal power plus 4 mW each: slack on the paths into and
   out of the SRAMs, the block's power and the static IR drop are estimates until the
