@@ -205,7 +205,10 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
   the block's derates acting on the views' arcs. Other drives and loads use the tables'
   load dependence from `write_timing_model`, unmeasured. In shift mode the scan enable's
   arcs to `ring_clk` are not measured, and the generator moves them only towards
-  pessimism. The LEF's Pad-layer obstruction is not cut over the M9 supply pins.
+  pessimism. One pass of the generator left three result outputs at +0.1 to +0.2 ps of
+  hold at FF, whose view slack moved by 14.6 ps for a shift of 14.9 ps. The cause was
+  not found, and a second pass takes it out. The LEF's Pad-layer obstruction is not cut
+  over the M9 supply pins.
 - The SRAMs' timing comes from a typical-only view derated by 10% at every corner, and
   their power from the view's internal power plus 4 mW each: slack on the paths into and
   out of the SRAMs, the block's power and the static IR drop are estimates until the
