@@ -35,9 +35,6 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # The typical corner is used only for the tile's timing view at TT, which sign-off's power and
 # crossing runs at the top read.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
-# Hold is repaired to 20 ps. With 10, the routed tile kept 3 ps at FF on the gated shadow registers'
-# scan inputs, less than the 4 to 6 ps that flat timing at the top takes from hold inside a block.
-export HOLD_SLACK_MARGIN = 20
 
 # FLOORPLAN
 # The floorplan script sizes the core again after the scan swap. This setting only gives the first outline.
@@ -64,8 +61,7 @@ export PRE_RESIZE_TCL = $(TILE_SCRIPTS)/scan_en_tree.tcl
 export POST_DETAIL_PLACE_TCL = $(TILE_SCRIPTS)/connect_supplies.tcl
 export TILE_SCAN_CHAINS = 4
 
-# CLOCK TREE
-# The port budgets count from the tree's mean arrival, so the SDC is read again once the tree is built.
-export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/mxu_tile/pre_cts.tcl
-export POST_CTS_TCL = $(TILE_SCRIPTS)/post_cts.tcl
+# CLOCK TREE AND REPAIR MARGINS
+# The clock tree's settings and the repair margins are kept in a file of their own, which is an input
+# of the clock tree stage only, so that a change to them rebuilds the tile from the clock tree on.
+include $(PROJECT_ROOT)/flow/mxu_tile/clock.mk
