@@ -7,8 +7,9 @@ PYTHON ?= python3
 # HAND-OFF LEF
 # The abstract from write_views.tcl covers the whole die rectangle on every layer. The hand-off LEF
 # covers the L only, leaves the vector unit's notch free and clears each pin on its own layer out to
-# the edge it sits on, by a clearance read from the kit's technology LEF. An empty BLOCK_LEF_NOTCH
-# takes the scripts' default notch, (260.04, 173.36) to (520.08, 346.72).
+# the edge it sits on, by a clearance read from the kit's technology LEF. The supply pins are also
+# cleared on every layer above theirs, so that the chip's grid can drop vias onto them. An empty
+# BLOCK_LEF_NOTCH takes the scripts' default notch, (260.04, 173.36) to (520.08, 346.72).
 BLOCK_LEF_IN ?= $(BLOCK_LEF_ROOT)/build/bamberg_mxu/views/bamberg_mxu.lef
 BLOCK_LEF_OUT ?= $(BLOCK_LEF_ROOT)/build/handoff/bamberg_mxu.lef
 BLOCK_LEF_TECH ?= $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef

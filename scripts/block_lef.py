@@ -11,6 +11,9 @@ HEADER_STATEMENTS = {"VERSION", "BUSBITCHARS", "DIVIDERCHAR"}
 MACRO_STATEMENTS = {"CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE"}
 PIN_STATEMENTS = {"DIRECTION", "USE", "SHAPE"}
 STAMP = "# Written by scripts/block_lef.py from "
+STACK = ("LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "nwell", "pwell", "Gate", "Active",
+         "V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7",
+         "M8", "V8", "M9", "V9", "Pad")
 
 
 class LefError(Exception):
@@ -206,8 +209,8 @@ def read_abstract(path):
 
 # TECHNOLOGY LEF
 
-def read_clearances(path, layers, dbu):
-    """Largest spacing of each layer's SPACING and SPACINGTABLE statements, in database units."""
+def read_tech(path):
+    """Statements of each LAYER block, in the order of the file."""
     if not path.is_file():
         raise LefError(f"{path}: no such file")
     # Strings go before comments, so that a '#' inside a LEF58 property is not taken for a comment.
@@ -228,6 +231,18 @@ def read_clearances(path, layers, dbu):
         else:
             blocks[name].append(line)
 
+    # The layers above a supply pin come from STACK, so a kit with other layers or another order stops here.
+    unknown = [layer for layer in blocks if layer not in STACK]
+    if unknown:
+        raise LefError(f"{path.name}: LAYER {unknown[0]} is not in the ASAP7 stack")
+    order = [STACK.index(layer) for layer in blocks]
+    if order != sorted(order):
+        raise LefError(f"{path.name}: layers are not in the order of the ASAP7 stack: {' '.join(blocks)}")
+    return blocks
+
+
+def read_clearances(path, blocks, layers, dbu):
+    """Largest spacing of each layer's SPACING and SPACINGTABLE statements, in database units."""
     clearances = {}
     for layer in layers:
         if layer not in blocks:
@@ -323,6 +338,10 @@ def outline_edges(size, notch):
     ]
 
 
+def grow(rect, clearance):
+    return (rect[0] - clearance, rect[1] - clearance, rect[2] + clearance, rect[3] + clearance)
+
+
 def pin_hole(rect, clearance, edges):
     """The pin grown by the clearance and stretched out to the nearest edge of the L."""
     x0, y0, x1, y1 = rect
@@ -336,7 +355,7 @@ def pin_hole(rect, clearance, edges):
         if distance >= 0 and (nearest is None or distance < nearest[0]):
             nearest = (distance, axis, position, outward)
 
-    hole = [x0 - clearance, y0 - clearance, x1 + clearance, y1 + clearance]
+    hole = list(grow(rect, clearance))
     if nearest is not None:
         _, axis, position, outward = nearest
         side = (1 if axis == "y" else 0) + (2 if outward > 0 else 0)
@@ -369,10 +388,20 @@ def check_input(abstract, notch):
         if overlaps(rect, notch):
             raise LefError(f"pin {name} {layer} ({show(rect)}) lies in the notch ({show(notch)}); "
                            f"is --notch right?")
+    for layer in abstract.obs_layers:
+        if layer not in STACK:
+            raise LefError(f"obstruction layer {layer} is not in the ASAP7 stack")
+    for name, layer, _, supply in abstract.pins:
+        if supply and layer not in STACK:
+            raise LefError(f"supply pin {name} {layer} is not on a layer of the ASAP7 stack")
     for layer, rects in abstract.obs_rects.items():
         for rect in rects:
             if not (rect[0] >= 0 and rect[1] >= 0 and rect[2] <= die[2] and rect[3] <= die[3]):
                 raise LefError(f"obstruction {layer} ({show(rect)}) lies outside the die")
+
+
+def above(pin_layer, layer):
+    return STACK.index(layer) > STACK.index(pin_layer)
 
 
 def obstructions(abstract, notch, clearances):
@@ -383,6 +412,8 @@ def obstructions(abstract, notch, clearances):
     for layer in abstract.obs_layers:
         holes = [pin_hole(rect, clearances[layer], edges)
                  for _, pin_layer, rect, _ in abstract.pins if pin_layer == layer]
+        holes += [grow(rect, clearances[layer])
+                  for _, pin_layer, rect, supply in abstract.pins if supply and above(pin_layer, layer)]
         result[layer] = [rect for arm in arms for rect in subtract(arm, holes)]
     return result
 
@@ -420,8 +451,18 @@ def main():
         # and the bloated obstruction is wide metal. Each pin therefore keeps the largest spacing its
         # layer has, the wide-metal value, not the minimum (on ASAP7 0.072 um on M4 and M5, 1 um on M9).
         cut_layers = sorted({layer for _, layer, _, _ in abstract.pins} & set(abstract.obs_layers))
+
+        # Supply pins are also opened on every obstruction layer above their own, by that layer's widest
+        # spacing (3 um on Pad): the chip's grid drops its vias onto them from above, and its landing
+        # metal there is spaced from the obstruction like any wire.
+        supply_shapes = [(layer, rect) for _, layer, rect, supply in abstract.pins if supply]
+        open_layers = [layer for layer in abstract.obs_layers
+                       if any(above(pin_layer, layer) for pin_layer, _ in supply_shapes)]
+
+        blocks = read_tech(args.tech_lef)
         clearances = dict.fromkeys(abstract.obs_layers, 0)
-        clearances.update(read_clearances(args.tech_lef, cut_layers, abstract.dbu))
+        clearances.update(read_clearances(args.tech_lef, blocks, sorted(set(cut_layers) | set(open_layers)),
+                                          abstract.dbu))
 
         rects = obstructions(abstract, notch, clearances)
         write_lef(abstract, rects, args.out)
@@ -430,8 +471,12 @@ def main():
 
     shapes = sum(1 for _, layer, _, _ in abstract.pins if layer in cut_layers)
     cuts = ", ".join(f"{layer} {to_microns(clearances[layer], abstract.dbu)}" for layer in cut_layers)
+    opened = sum(1 for layer, _ in supply_shapes if any(above(layer, other) for other in open_layers))
+    opens = ", ".join(f"{layer} {to_microns(clearances[layer], abstract.dbu)}" for layer in open_layers)
     print(f"block_lef: wrote {args.out.name}: {sum(len(value) for value in rects.values())} obstruction "
-          f"rectangles on {len(rects)} layers, {shapes} pin shapes cleared (um: {cuts})")
+          f"rectangles on {len(rects)} layers, {shapes} pin shapes cleared (um: {cuts}), "
+          f"{opened} of {len(supply_shapes)} supply pin shapes opened from above"
+          + (f" (um: {opens})" if open_layers else ""))
 
 
 if __name__ == "__main__":

@@ -9,6 +9,9 @@ from pathlib import Path
 NOTCH = ("260.04", "173.36", "520.08", "346.72")
 MACRO_STATEMENTS = {"CLASS", "FOREIGN", "ORIGIN", "SIZE", "SYMMETRY", "SITE"}
 PIN_STATEMENTS = {"DIRECTION", "USE", "SHAPE"}
+STACK = ("LVTN", "LVTP", "RVTN", "RVTP", "SLVTN", "SLVTP", "nwell", "pwell", "Gate", "Active",
+         "V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7",
+         "M8", "V8", "M9", "V9", "Pad")
 
 
 class LefError(Exception):
@@ -40,11 +43,13 @@ def layer_of(text, where):
 
 
 def read_lef(path):
-    """Return the macro name, its size, the pin shapes as (pin, layer, rect) and the obstructions by layer."""
+    """Return the macro name, its size, the pin shapes as (pin, layer, rect), the supply pins and the
+    obstructions by layer."""
     if not path.is_file():
         raise LefError(f"{path}: no such file")
     macro = size = None
     shapes = []
+    supplies = set()
     obstructions = {}
     seen_obs = False
     state = "outside"
@@ -88,7 +93,8 @@ def read_lef(path):
 
         elif state == "pin":
             if words[0] in PIN_STATEMENTS and text.endswith(";"):
-                pass
+                if words[0] == "USE" and len(words) > 1 and words[1] in ("POWER", "GROUND"):
+                    supplies.add(pin)
             elif text == "PORT":
                 layer = None
                 state = "port"
@@ -130,7 +136,17 @@ def read_lef(path):
         raise LefError(f"{path.name}: MACRO {macro} has no OBS")
     if not any(name.startswith("res_") for name, _, _ in shapes):
         raise LefError(f"{path.name}: MACRO {macro} has no res_ pins")
-    return macro, size, shapes, obstructions
+    if not supplies:
+        raise LefError(f"{path.name}: MACRO {macro} has no supply pins (USE POWER or GROUND)")
+
+    # Only the ASAP7 stack tells what lies above a supply pin.
+    for layer in obstructions:
+        if layer not in STACK:
+            raise LefError(f"{path.name}: obstruction layer {layer} is not in the ASAP7 stack")
+    for name, layer, _ in shapes:
+        if name in supplies and layer not in STACK:
+            raise LefError(f"{path.name}: supply pin {name} {layer} is not on a layer of the ASAP7 stack")
+    return macro, size, shapes, supplies, obstructions
 
 
 # GEOMETRY
@@ -157,8 +173,8 @@ def access(rect, notch):
 
 # CHECKS
 
-def check(shapes, obstructions, notch):
-    faults = {"notch": [], "pin": [], "result": []}
+def check(shapes, supplies, obstructions, notch):
+    faults = {"notch": [], "pin": [], "result": [], "supply": []}
 
     for layer, rects in obstructions.items():
         for rect in rects:
@@ -194,7 +210,21 @@ def check(shapes, obstructions, notch):
         if reasons:
             message = f"result pin {pin} cannot be reached from the notch: " + "; ".join(reasons)
             faults["result"].append(message)
-    return faults, len(results)
+
+    # supply pins from the layers above
+    covered = set()
+    for index, (pin, layer, rect) in enumerate(shapes):
+        if pin not in supplies:
+            continue
+        for other in obstructions:
+            if STACK.index(other) <= STACK.index(layer):
+                continue
+            cover = next((obs for obs in obstructions[other] if overlaps(obs, rect)), None)
+            if cover is not None:
+                faults["supply"].append(f"supply pin {pin} {layer} {show(rect)} lies under obstruction "
+                                        f"{other} {show(cover)}")
+                covered.add(index)
+    return faults, len(results), len(covered)
 
 
 def main():
@@ -205,7 +235,7 @@ def main():
     args = parser.parse_args()
 
     try:
-        macro, size, shapes, obstructions = read_lef(args.lef)
+        macro, size, shapes, supplies, obstructions = read_lef(args.lef)
         notch = tuple(decimal_of(value, "--notch") for value in args.notch)
     except LefError as error:
         print(f"check_block_lef: {error}")
@@ -216,13 +246,18 @@ def main():
         print("FAIL")
         sys.exit(1)
 
-    faults, results = check(shapes, obstructions, notch)
+    faults, results, covered = check(shapes, supplies, obstructions, notch)
+    supply_shapes = sum(1 for pin, _, _ in shapes if pin in supplies)
     for kind, messages in faults.items():
         for message in messages:
             print(f"FAULT {kind}: {message}")
     if any(faults.values()):
-        print(f"FAIL: obstructions in the notch {len(faults['notch'])}, pin shapes under obstructions "
-              f"{len(faults['pin'])}, result pins not reachable {len(faults['result'])} of {results}")
+        summary = (f"FAIL: obstructions in the notch {len(faults['notch'])}, pin shapes under obstructions "
+                   f"{len(faults['pin'])}, result pins not reachable {len(faults['result'])} of {results}")
+        # the supply count joins the line only when it fails
+        if covered:
+            summary += f", supply pin shapes covered from above {covered} of {supply_shapes}"
+        print(summary)
         sys.exit(1)
 
     pins = len({pin for pin, _, _ in shapes})
@@ -230,6 +265,7 @@ def main():
     print("obstructions: " + ", ".join(f"{layer} {len(rects)}" for layer, rects in obstructions.items()))
     print(f"pins checked: {pins} ({len(shapes)} shapes)")
     print(f"result pins reachable from the notch: {results} of {results}")
+    print(f"supply pin shapes reachable from above: {supply_shapes} of {supply_shapes}")
     print("PASS")
 
 

@@ -11,6 +11,7 @@ CASES = ROOT / "tests" / "cases" / "block_lef"
 GENERATOR = ROOT / "scripts" / "block_lef.py"
 CHECK = ROOT / "scripts" / "check_block_lef.py"
 TECH = CASES / "tech.lef"
+TECH_TOP = CASES / "tech_top.lef"
 NOTCH = ["--notch", "10", "8", "20", "16"]
 CLEARANCE = {"M4": 0.072, "M5": 0.072, "M9": 1.0}
 
@@ -108,7 +109,7 @@ def test_generator_covers_the_l_and_frees_the_notch(generated):
         assert all(0 <= x0 and 0 <= y0 and x1 <= 20 and y1 <= 16 for x0, y0, x1, y1 in rects), layer
         pairs = [(a, b) for index, a in enumerate(rects) for b in rects[index + 1:]]
         assert not [pair for pair in pairs if overlaps(*pair)], layer
-    for layer in ("LVTN", "M1", "Pad"):
+    for layer in ("LVTN", "M1"):
         assert area(obstructions[layer]) == pytest.approx(20 * 16 - 10 * 8)
 
 
@@ -138,6 +139,18 @@ def test_supply_straps_keep_the_wide_metal_clearance(generated):
     assert not [rect for rect in obstructions["M9"] if overlaps(rect, (3.001, 0, 8.999, 16))]
 
 
+def test_generator_opens_pad_over_the_supply_pins(generated):
+    shapes, obstructions, _ = sections(generated)
+    supplies = [rect for pin, _, rect in shapes if pin in ("VDD", "VSS")]
+    assert len(supplies) == 4
+    for x0, y0, x1, y1 in supplies:
+        # Pad's widest spacing in the case's technology LEF is 2 um
+        cut = (x0 - 1.999, y0 - 1.999, x1 + 1.999, y1 + 1.999)
+        assert not [rect for rect in obstructions["Pad"] if overlaps(rect, cut)], (x0, y0, x1, y1)
+    # Pad stays on x 0 to 2 over both arms and on x 10 to 13 over the lower one
+    assert area(obstructions["Pad"]) == pytest.approx(2 * 16 + 3 * 8)
+
+
 def test_generator_run_on_its_own_output_is_stable(generated, tmp_path):
     again = tmp_path / "again.lef"
     result = generate(generated, again)
@@ -151,6 +164,28 @@ def test_generator_run_on_its_own_output_is_stable(generated, tmp_path):
 def test_generator_reads_spacing_outside_properties_and_comments(tmp_path):
     result = generate(CASES / "bloated.lef", tmp_path / "out.lef")
     assert "M4 0.072, M5 0.072, M9 1" in result.stdout
+
+
+def test_generator_opens_every_layer_above_the_supply_pins(tmp_path):
+    out = tmp_path / "top.lef"
+    result = run(GENERATOR, CASES / "bloated_top.lef", out, "--tech-lef", TECH_TOP, *NOTCH)
+    assert result.returncode == 0, result.stderr
+    assert "2 of 2 supply pin shapes opened from above (um: V9 0.057, Pad 3)" in result.stdout
+    shapes, obstructions, _ = sections(out)
+    assert list(obstructions) == ["M5", "M9", "V9", "Pad"]
+    for layer, clearance in (("V9", 0.057), ("Pad", 3.0)):
+        margin = clearance - 1e-6
+        for pin, _, (x0, y0, x1, y1) in shapes:
+            if pin in ("VDD", "VSS"):
+                cut = (x0 - margin, y0 - margin, x1 + margin, y1 + margin)
+                assert not [rect for rect in obstructions[layer] if overlaps(rect, cut)], (pin, layer)
+    # The straps' 3 um cuts on Pad merge into one from x 1 to 11.
+    assert sorted(obstructions["Pad"]) == [(0, 0, 1, 8), (0, 8, 1, 16), (11, 0, 20, 8)]
+
+    result = check(out)
+    assert result.returncode == 0, result.stdout
+    assert "supply pin shapes reachable from above: 2 of 2" in result.stdout
+    assert result.stdout.splitlines()[-1] == "PASS"
 
 
 def bloated_with(tmp_path, old, new):
@@ -194,6 +229,27 @@ def test_generator_refuses_a_layer_without_spacing(tmp_path):
     result = generate(source, tmp_path / "out.lef")
     assert result.returncode != 0
     assert "tech.lef: no LAYER M7" in result.stderr
+
+
+def test_generator_refuses_an_obstruction_layer_outside_the_stack(tmp_path):
+    result = generate(bloated_with(tmp_path, "    LAYER LVTN ;\n", "    LAYER M10 ;\n"), tmp_path / "out.lef")
+    assert result.returncode != 0
+    assert "obstruction layer M10 is not in the ASAP7 stack" in result.stderr
+
+
+@pytest.mark.parametrize("old, new, message", [
+    ("Pad", "AP", "LAYER AP is not in the ASAP7 stack"),
+    ("M1", "M10", "LAYER M10 is not in the ASAP7 stack"),
+    ("M4", "M6", "layers are not in the order of the ASAP7 stack: M1 M6 M5 M9 Pad"),
+])
+def test_generator_refuses_a_technology_lef_off_the_stack(tmp_path, old, new, message):
+    text = TECH.read_text()
+    assert f"LAYER {old}\n" in text and f"END {old}\n" in text
+    tech = tmp_path / "tech.lef"
+    tech.write_text(text.replace(f"LAYER {old}\n", f"LAYER {new}\n").replace(f"END {old}\n", f"END {new}\n"))
+    result = run(GENERATOR, CASES / "bloated.lef", tmp_path / "out.lef", "--tech-lef", tech, *NOTCH)
+    assert result.returncode != 0
+    assert message in result.stderr
 
 
 def test_generator_refuses_a_notch_off_the_corner(tmp_path):
@@ -276,3 +332,41 @@ def test_check_fails_on_a_missing_file(tmp_path):
     result = check(tmp_path / "missing.lef")
     assert result.returncode == 1
     assert "missing.lef: no such file" in result.stdout
+
+
+def test_covered_supply_pins_fail():
+    result = check(CASES / "supply_covered.lef")
+    assert result.returncode == 1
+    assert result.stdout.splitlines() == [
+        "FAULT supply: supply pin VDD M9 (4 0.261 5.6 15.969) lies under obstruction V9 (0 0 20 8)",
+        "FAULT supply: supply pin VSS M9 (6.4 0.261 8 15.969) lies under obstruction V9 (0 0 20 8)",
+        "FAULT supply: supply pin VSS M9 (6.4 0.261 8 15.969) lies under obstruction Pad (7 12 10 16)",
+        "FAIL: obstructions in the notch 0, pin shapes under obstructions 0, "
+        "result pins not reachable 0 of 1, supply pin shapes covered from above 2 of 2",
+    ]
+
+
+def test_bloated_input_fails_on_its_supply_pins():
+    result = check(CASES / "bloated.lef")
+    assert result.returncode == 1
+    assert ("FAULT supply: supply pin VSS M9 (17.4 0.261 19 7) lies under obstruction Pad (0 0 20 16)"
+            in result.stdout)
+    assert result.stdout.splitlines()[-1].endswith("supply pin shapes covered from above 4 of 4")
+
+
+def test_good_case_reaches_its_supply_pin_from_above():
+    result = check(CASES / "good.lef")
+    assert result.returncode == 0, result.stdout
+    assert "supply pin shapes reachable from above: 1 of 1" in result.stdout
+
+
+@pytest.mark.parametrize("old, new, message", [
+    (r"USE POWER", "USE SIGNAL", "has no supply pins"),
+    (r"    LAYER M1 ;\n", "    LAYER M10 ;\n", "obstruction layer M10 is not in the ASAP7 stack"),
+    (r"      LAYER M9 ;\n", "      LAYER AP ;\n", "supply pin VDD AP is not on a layer of the ASAP7 stack"),
+])
+def test_check_fails_when_it_cannot_place_the_supply_pins(tmp_path, old, new, message):
+    result = check(good_with(tmp_path, old, new))
+    assert result.returncode == 1
+    assert message in result.stdout
+    assert result.stdout.splitlines()[-1] == "FAIL"
