@@ -122,3 +122,20 @@ tile-check: tile-place
 
 tile-clean:
 	rm -rf $(addprefix $(TILE_WORK)/, results logs reports objects views pictures views.ready)
+
+# CLOCK TREE REPORT
+# Figures of the tree at one stage, one corner a session: tree cells by size, levels, leaf nets,
+# register clock arrivals (gated and free branches), clock slew, slack, hold cells and power.
+TILE_CLOCK_STAGE ?= 4_cts
+TILE_CLOCK_REPORTS = $(TILE_WORK)/clock
+TILE_CLOCK_RUN = REPORT_STAGE=$(TILE_CLOCK_STAGE) REPORT_SDC=$(TILE_ROOT)/constraints/mxu_tile.func.sdc \
+    REPORT_CLOCK_LAYER=M4 $(TILE_FLOW) run RUN_SCRIPT=$(TILE_ROOT)/flow/scripts/clock_report.tcl
+
+.PHONY: tile-clock-report
+tile-clock-report:
+	mkdir -p $(TILE_CLOCK_REPORTS)
+	for corner in slow typical fast; do \
+	    REPORT_CORNER=$$corner REPORT_FILE=$(TILE_CLOCK_REPORTS)/$(TILE_CLOCK_STAGE).$$corner.tsv \
+	        $(TILE_CLOCK_RUN) RUN_LOG_NAME_STEM=clock_$(TILE_CLOCK_STAGE)_$$corner || exit 1; \
+	done
+	python3 $(TILE_ROOT)/flow/scripts/clock_table.py $(TILE_CLOCK_REPORTS)/$(TILE_CLOCK_STAGE).*.tsv

@@ -102,3 +102,11 @@ fails = "bench:run/test=ring"
 name = "c1_timing_paired_fills"
 patch = "tests/cases/faults/c1_timing_paired_fills.patch"
 fails = "bench:run/test=pairing"
+
+# POWER
+# The top's own cells on the workload at TT, without the tiles and SRAMs, from 14.8 mW with the stock
+# clock tree. The tiles count with their own run's figure.
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 12.6

@@ -58,3 +58,9 @@ fails = "bench:run/test=first_update"
 name = "c3_magnitude_truncation"
 patch = "tests/cases/faults/c3_magnitude_truncation.patch"
 fails = "bench:run/test=first_update"
+
+# POWER
+# The tile's power on the workload at TT, from 7.45 mW with the stock clock tree.
+[[goal]]
+figure = "power_mw"
+max = 6.3
