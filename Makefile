@@ -12,6 +12,7 @@ include scripts/block_views.mk
 include scripts/block_lef.mk
 include scripts/handoff.mk
 include scripts/handoff_sdc.mk
+include scripts/tile_views.mk
 
 LEVELS = mxu_tile bamberg_mxu
 FUNCTION_CHECKS = lock,design,bench,coverage,mutants,faults

@@ -16,18 +16,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# The tile's timing views hold one delay table for each arc, written from the tile's late path, and
-# the top's hold check reads the same table for the early path, so without more it reads the tile's
-# clock-to-output arcs later than the tile's early path. An early derate of 0.90 in place of 0.95 on
-# the tile instances brings the views to within a few picoseconds of flat timing on the registers
-# that tile outputs feed ('make view-margin'). Late delays keep the 1.05 above. The derate goes on the
-# view's library cell, so that with the tiles flat, when no such cell is loaded, it is left out: a
-# derate on the instances would reach every cell inside them.
-set tile_views [get_lib_cells -quiet */mxu_tile]
-if {[llength $tile_views] > 0} {
-  set_timing_derate -early 0.90 -cell_delay $tile_views
-}
-
 # SCAN ENABLE
 # Functional mode holds the scan enable low. The scan inputs' hold checks stay in place, so the flow
 # still repairs hold on the paths from each flop to the next one's scan input.

@@ -75,6 +75,20 @@ tile-views: $(TILE_VIEWS_PREREQUISITE)
 	    $(MAKE) -f $(TILE_ROOT)/Makefile tile-views-write; \
 	fi
 
+# The routed tile's views are shifted port by port against flat timing of the tile (scripts/tile_views.py),
+# so that with the top's derates no port reads hold optimistic, at an ideal clock edge and at the top's
+# 60 ps clock slew limit. The top loads one view a corner, so a clock-to-output arc that cannot be
+# right on both sides is made hold-safe and reads setup optimistic by what tile_views reports.
+TILE_SAFE_VIEWS = mkdir -p $(TILE_VIEWS_DIR)/raw $(TILE_VIEWS_DIR)/safe && \
+    cp $(TILE_VIEWS_DIR)/mxu_tile_*.lib $(TILE_VIEWS_DIR)/raw/ && \
+    FLOW_HOME=$(FLOW_HOME) python3 $(TILE_ROOT)/scripts/tile_views.py write \
+        --netlist $(TILE_RESULTS)/6_final.v --sdc $(TILE_ROOT)/constraints/mxu_tile.func.sdc \
+        --clock-slew 0 --clock-slew 60 \
+        $(foreach corner,SS:slow TT:typical FF:fast,--spef $(word 1,$(subst :, ,$(corner)))=$(TILE_RESULTS)/6_final.spef \
+            --view $(word 1,$(subst :, ,$(corner)))=$(TILE_VIEWS_DIR)/raw/mxu_tile_$(word 2,$(subst :, ,$(corner))).lib) \
+        --out $(TILE_VIEWS_DIR)/margin --views-out $(TILE_VIEWS_DIR)/safe && \
+    cp $(TILE_VIEWS_DIR)/safe/mxu_tile_*.lib $(TILE_VIEWS_DIR)/
+
 tile-views-write:
 	rm -rf $(TILE_VIEWS_DIR)
 	mkdir -p $(TILE_VIEWS_DIR)
@@ -83,6 +97,7 @@ tile-views-write:
 	VIEWS_CORNER=typical $(TILE_VIEWS_RUN) RUN_LOG_NAME_STEM=views_typical
 	python3 $(TILE_ROOT)/flow/mxu_tile/clear_pin_obstructions.py $(TILE_VIEWS_DIR)/mxu_tile.lef
 	python3 $(TILE_ROOT)/flow/mxu_tile/check_views.py $(TILE_VIEWS_DIR)
+	$(if $(filter 6_final,$(TILE_VIEWS_STAGE)),$(TILE_SAFE_VIEWS))
 	cp $(addprefix $(TILE_VIEWS_DIR)/, $(TILE_VIEW_FILES)) $(TILE_RESULTS)/
 	if [ $(TILE_VIEWS_STAGE) = 6_final ]; then $(TILE_STAMPS) record; else $(TILE_STAMPS) forget views; fi
 	touch $(TILE_WORK)/views.ready

@@ -19,6 +19,12 @@ repair_timing -recover_power 100 -verbose
 set ::clock_tree_built 1
 source $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
+
+# SLEW AFTER RECOVERY
+# The recovery sizes drivers down without looking at slew. Without this repair, 210 pins of the routed
+# tile were over the 320 ps limit at SS, up to 571 ps.
+estimate_parasitics -global_routing
+repair_design_helper
 detailed_placement
 global_route -end_incremental
 

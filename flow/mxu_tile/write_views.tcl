@@ -44,6 +44,10 @@ set latency [mean_clock_arrival clk]
 utl::info FLW 202 [format "Mean register clock arrival at %s: %.1f ps" $corner $latency]
 
 # VIEWS
+# The outputs' load is the consumer's, and write_timing_model counts the SDC's 5 fF into every entry of
+# the output tables on top of each entry's own load (drain_data[11] read 305.5 ps at 5 fF against 287.8
+# ps in the tile's own timing).
+set_load 0 [all_outputs]
 write_timing_model -library_name mxu_tile_$corner -cell_name mxu_tile $views/mxu_tile_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $views/mxu_tile.lef
