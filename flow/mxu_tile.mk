@@ -141,9 +141,12 @@ tile-clean:
 # CLOCK TREE REPORT
 # Figures of the tree at one stage, one corner a session: tree cells by size, levels, leaf nets,
 # register clock arrivals (gated and free branches), clock slew, slack, hold cells and power.
+# TILE_CLOCK_ACTIVITY can name the activity file of a sign-off power run, for power on the workload.
 TILE_CLOCK_STAGE ?= 4_cts
+TILE_CLOCK_ACTIVITY ?=
 TILE_CLOCK_REPORTS = $(TILE_WORK)/clock
 TILE_CLOCK_RUN = REPORT_STAGE=$(TILE_CLOCK_STAGE) REPORT_SDC=$(TILE_ROOT)/constraints/mxu_tile.func.sdc \
+    REPORT_ACTIVITY=$(TILE_CLOCK_ACTIVITY) \
     REPORT_CLOCK_LAYER=M4 $(TILE_FLOW) run RUN_SCRIPT=$(TILE_ROOT)/flow/scripts/clock_report.tcl
 
 .PHONY: tile-clock-report
