@@ -14,15 +14,15 @@ bamberg_mxu,synth_cells,14926
 bamberg_mxu,timed_endpoints,25710
 bamberg_mxu,wire_length_um,466795
 mxu_tile,bench_cycles_per_k,1
-mxu_tile,cell_area_um2,3462.68
+mxu_tile,cell_area_um2,3252.74
 mxu_tile,core_area_um2,5553.23
 mxu_tile,die_area_um2,5879.82
 mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
-mxu_tile,hold_slack_ns,0.014758
+mxu_tile,hold_slack_ns,0.008368
 mxu_tile,period_ns,1.25
-mxu_tile,power_mw,7.45104
-mxu_tile,setup_slack_ns,0.078509
+mxu_tile,power_mw,5.98121
+mxu_tile,setup_slack_ns,0.06834
 mxu_tile,synth_cells,24880
 mxu_tile,timed_endpoints,11400
-mxu_tile,wire_length_um,107726
+mxu_tile,wire_length_um,104767
