@@ -1,4 +1,4 @@
-# The top's clock tree and repair margins (included by config.mk).
+# The top's settings from the clock tree stage on (included by config.mk).
 
 # REPAIR MARGINS
 export HOLD_SLACK_MARGIN = 10
@@ -26,3 +26,6 @@ export CTS_ARGS = -sink_clustering_enable -sink_clustering_size 10 -sink_cluster
     -sink_clustering_buffer BUFx8_ASAP7_75t_L -buf_list {BUFx12f_ASAP7_75t_L} -root_buf BUFx12f_ASAP7_75t_L
 export PRE_CTS_TCL = $(TOP_SCRIPTS)/pre_cts.tcl
 export POST_CTS_TCL = $(TOP_SCRIPTS)/post_cts.tcl
+
+# GLOBAL ROUTE
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_SCRIPTS)/pre_grt.tcl

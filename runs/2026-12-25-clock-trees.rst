@@ -1,0 +1,251 @@
+Clock trees planned for power: tile signed off at 5.98 mW
+=========================================================
+
+Release 1.1 spent a quarter of the block's power in its clock trees, built with the flow's
+defaults. The tile's tree had BUFx24 leaves and BUFx16f roots, and the top's tree was
+BUFx24 from root to leaf. This record covers the tree experiments on both levels, judged
+at the clock tree stage and at global route, the tile run that followed (one failed
+sign-off, one pass), and the tile's new timing views. The top's run on the new tile is
+recorded in the same folder once it has finished.
+
+How the figures were taken
+--------------------------
+
+``flow/scripts/clock_report.tcl`` (``make tile-clock-report``) reports one stage at one
+corner per session: tree cells by size, register levels, leaf nets, register clock
+arrivals (gated and free registers apart), the worst clock slew, slack, hold cells and
+power. A stage before the route uses the estimates that the flow used there. Power is
+given either with the tool's default activity, in which every clock toggles each cycle
+behind every gate, or with the workload's pin activity that a sign-off power run writes
+(``activity/activity.tcl``). Power with the workload is the figure that the goals judge.
+
+The experiments ran the tile's clock tree stage, and then its global route, from the
+placed tile of commit ``bec2560`` in folders of their own, each with one setting changed.
+
+Where the tile's tree power went
+--------------------------------
+
+With the stock settings (run v0) the tree builder took BUFx24 as the sink and
+characterization buffer and BUFx16f as the root. Each of the 16 gated shadow nets got a
+tree of its own, root and leaves all BUFx16f, for about 45 registers. At the clock tree
+stage the stock tree had 141 BUFx24 and 101 BUFx16f, and the gated registers arrived
+9.8 ps after the free ones at SS (14.9 ps at global route).
+
+Tile experiments at the clock tree stage (TT power with default activity, arrivals at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - leaves, trunk, root
+     - tree cells
+     - clock power (mW)
+     - spread (ps)
+     - gated - free (ps)
+     - clock slew (ps)
+   * - v0
+     - stock (BUFx24, BUFx24, BUFx16f)
+     - 242
+     - 3.095
+     - 21.3
+     - +9.8
+     - 60.3
+   * - v1
+     - BUFx8 x16 in 20 um, BUFx8/12f, BUFx16f
+     - 243
+     - 1.775
+     - 18.5
+     - +7.2
+     - 59.4
+   * - v2
+     - BUFx6f x12 in 15 um, BUFx6f/12f, BUFx12f
+     - 291
+     - 1.787
+     - 39.8
+     - +3.9
+     - 59.4
+   * - v3
+     - BUFx8 x16 in 20 um, BUFx8/12f, BUFx8
+     - 242
+     - 1.559
+     - 25.4
+     - +11.3
+     - 53.4
+   * - v4
+     - as v3 with a BUFx4 root
+     - 242
+     - 1.486
+     - 24.2
+     - -4.4
+     - 90.2
+   * - v5
+     - as v3 with a BUFx12f root
+     - 243
+     - 1.689
+     - 17.4
+     - +5.0
+     - 59.4
+
+The root buffer also becomes the root and the leaves of every gated net's own tree, which
+is why it moves power so much. v4's BUFx4 root broke the 60 ps slew figure, and v3 was
+the cheapest tree that kept it. Its gated registers came 11.3 ps late, because each sat
+behind the clock gate and two buffers against one leaf buffer for a free register. A
+script after the tree (``flow/mxu_tile/clock_gates.tcl``) then removes each gated root
+buffer, so that the gate drives its leaves, and sizes the gate for them. Variants on
+v3's database (gated minus free at SS; slew at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate edit
+     - gated - free (ps)
+     - clock slew (ps)
+   * - ICGx2, root buffer removed, gate one trunk level up
+     - -6.8
+     - 77.3
+   * - ICGx4, root buffer removed, gate one trunk level up
+     - -10.4
+     - 77.3
+   * - ICGx2, gate one trunk level up only
+     - -1.2
+     - 77.3
+   * - ICGx2, root buffer removed
+     - +3.6
+     - 55.1
+   * - ICGx3, root buffer removed
+     - -0.8
+     - 53.4
+   * - ICGx4, root buffer removed
+     - -2.2
+     - 53.4
+
+Moving a gate up the trunk loaded the trunk net past the slew figure. The flow now takes
+v3 with ICGx3 and the root buffer removed. With the workload's activity (the sign-off
+activity of v1's tree), the stock tree read 7.51 mW at the clock tree stage (clock group
+2.66 mW) and the chosen one 6.13 mW (1.28 mW).
+
+The tile run
+------------
+
+Commit ``a86cba2`` built the tile with that tree, a hold margin of 12 ps in place of 20,
+and a power recovery after global route that keeps 40 ps of setup margin
+(``flow/mxu_tile/post_grt.tcl``). The recovery resized about 1,000 cells and took the
+flow's worst setup from 92.3 to 67.0 ps.
+
+Its sign-off failed on slew:
+
+::
+
+    FAIL  electrical   9 of 13 items passed
+            fail slew/func/SS: 210 pins over; worst g_row[1].g_column[0].u_pe/_2139_/B 0.5712 ns (at most 0.32)
+
+The recovery sizes drivers down without looking at slew. A slew repair now follows it in
+the same step, and the tile was built again from global route (commit ``93b6dda``). That
+tile's sign-off passed every check, and its figures were recorded (``--record``):
+
+::
+
+    figures: ... cell_area_um2=3252.7 wire_length_um=1.0477e+05 power_mw=5.9812 period_ns=1.25
+             setup_slack_ns=0.06834 hold_slack_ns=0.008368 ...
+    SIGNOFF PASS mxu_tile: 28 passed
+
+.. list-table::
+   :header-rows: 1
+
+   * - tile, workload at TT
+     - release 1.1
+     - this run
+   * - total
+     - 7.45 mW
+     - 5.98 mW
+   * - clock tree
+     - 2.61 mW (409 cells, 173 BUFx24)
+     - 1.23 mW (306 cells, 233 BUFx8 and 13 BUFx12f)
+   * - registers
+     - 2.61 mW (2,824)
+     - 2.62 mW (2,824)
+   * - logic
+     - 1.95 mW
+     - 2.07 mW
+   * - hold cells
+     - 0.13 mW (2,437)
+     - 0.06 mW (801)
+   * - setup at SS
+     - +78.5 ps
+     - +68.3 ps
+   * - hold at FF
+     - +14.8 ps
+     - +8.4 ps
+   * - cell area
+     - 3,462.7 um2
+     - 3,252.7 um2
+
+The split is ``scripts/power_split.py`` on ``power/instances.tsv`` of this run. The
+clock tree counts the tree builder's buffers, its dummy loads and the clock gates. Logic
+counts every other cell but registers and hold cells. The release 1.1 column is the split
+that was read from that release's run.
+
+The tile's tree at each stage (``make tile-clock-report``, workload activity at TT, arrivals
+at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - mean arrival (ps)
+     - spread (ps)
+     - gated - free (ps)
+     - clock slew (ps)
+     - clock power (mW)
+     - hold cells
+   * - clock tree
+     - 203.3
+     - 17.2
+     - -0.8
+     - 53.4
+     - 1.28
+     - 774
+   * - global route
+     - 165.1
+     - 24.4
+     - -9.7
+     - 46.3
+     - 1.13
+     - 789
+
+The gated registers lead the rest by 9.7 ps at global route, where the stock tree had
+them 14.9 ps late.
+Sign-off's hold at FF of +8.4 ps follows the repair margin of 12 ps, as +14.8 ps followed
+20 before. Flat timing at the top has not yet been run on this tile, so the 6 ps that it
+took from hold inside a tile in release 1.1 is the figure that the margin rests on.
+
+The tile's timing views
+-----------------------
+
+``scripts/tile_views.py`` times every tile port with the tile's netlist and SPEF, and with
+the view in a one-instance wrapper, in the port context of the tile's SDC, with the top's
+derates on the view. On the raw views, hold read optimistic at every output, by up to
+30.7 ps at SS and 13.7 ps at FF. Two causes were found:
+
+- ``write_timing_model`` counted the SDC's 5 fF output load into every entry of the
+  output tables, on top of each entry's own load. ``drain_data[11]`` read 305.5 ps at 5 fF
+  against 287.8 ps in the tile's own late path. The views are now written with no output
+  load.
+- The table holds the late path. Flat timing's early path also sees the kit's smaller
+  minimum pin capacitances, so its clock tree is faster (159.9 against 168.5 ps before
+  derates on that register).
+
+The views are now shifted port by port so that no port reads hold optimistic at SS, TT
+or FF, at an ideal clock edge or at 60 ps of clock slew. The top reads one view a corner,
+so a clock-to-output arc cannot be right on both sides once flat late is more than 1.105
+times flat early, which is so on all 72 output edges. Those arcs are made hold-safe, and
+they read setup optimistic by up to 32.0 ps at SS, 23.6 ps at TT and 17.5 ps at FF. The
+paths that tile outputs start at the top had +537 ps of flat setup in release 1.1. The
+top's early derate of 0.90 on the views is gone. The routed ECO's extra 20 ps of hold on
+paths from the tiles stays until ``make view-margin`` has measured the new views.
+
+What was not run
+----------------
+
+- Flat timing, ``make view-margin`` and the scan shift of both levels together, which
+  need the routed top.
