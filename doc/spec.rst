@@ -294,7 +294,7 @@ Units and pipeline
      - operand registers, multiplier, align-add accumulator, shadow accumulator
    * - ``mxu_clock_gate``
      - both
-     - wrapper of the kit's ICG cell ``ICGx1_ASAP7_75t_R``
+     - wrapper of the kit's ICG cell ``ICGx1_ASAP7_75t_R``, sized up in the tile's layout
    * - ``mxu_sync``
      - top
      - two-flop synchronizer
@@ -749,6 +749,73 @@ hold buffers in the 10 um channels. Balancing to the tile pins instead would clo
 registers about 85 ps late (the first estimate of the tile insertion delay) and leave
 about 50 ps of hold to repair at FF on the short nets. Flat timing judges the skew that
 remains.
+
+Both trees are planned for power, because the clock toggles every cycle and the flow's stock
+tree built them from BUFx24 cells. Tree cells are LVT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - part
+     - tile
+     - top
+   * - leaves
+     - BUFx8, up to 16 registers within 20 um (about 16 fF with the wire, 42 ps of slew at SS)
+     - BUFx8, up to 10 registers within 30 um (about 15 fF)
+   * - trunk
+     - BUFx8 and BUFx12f, BUFx8 root
+     - BUFx12f root and repeaters every 50 um, a leaf buffer for each tile clock pin
+   * - gated branches
+     - the clock gate (ICGx3) drives its leaf buffers directly
+     - a BUFx12f root under each gate
+   * - levels to a register
+     - 5, gated and free alike
+     - set by the tree builder
+
+The tree builder gives every gated net a tree of its own, rooted in the root buffer's cell,
+so the root's size reaches every gated branch. In the tile, a gated register would sit
+behind the gate and two buffers, against one leaf buffer for a free register on the same
+trunk buffer. The tile's flow therefore removes the gated root buffer after the tree is
+built and sizes the gate to drive the leaves. ICGx3 puts gated and free registers within
+1 ps of each other at SS after the tree, and within 2.3 ps in the routed tile, where the
+stock tree had them 15 ps late at global route.
+
+The routed tile's tree (``make tile-clock-report TILE_CLOCK_STAGE=6_final``, power on the
+workload at TT, commit ``93b6dda``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - tree cells
+     - 222 BUFx8, 4 BUFx12f
+     -
+     -
+   * - mean register clock arrival from the pin (ps)
+     - 179.4
+     - 130.1
+     - 102.7
+   * - spread over the 2,824 registers (ps)
+     - 18.0
+     - 13.3
+     - 11.9
+   * - gated minus free registers (ps)
+     - +2.3
+     - -0.5
+     - -2.3
+   * - worst clock slew (ps)
+     - 44.2
+     - 33.6
+     - 28.9
+   * - clock tree power (mW)
+     -
+     - 1.23
+     -
 
 Power grid
 ----------

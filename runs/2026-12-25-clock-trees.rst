@@ -212,9 +212,17 @@ at SS):
      - 46.3
      - 1.13
      - 789
+   * - routed, with the SPEF
+     - 179.4
+     - 18.0
+     - +2.3
+     - 44.2
+     - 1.23
+     - 789
 
 The gated registers lead the rest by 9.7 ps at global route, where the stock tree had
-them 14.9 ps late.
+them 14.9 ps late, and trail them by 2.3 ps once routed. The routed figures of setup
+(+68.3 ps), hold (+8.4 ps at FF) and power (5.981 mW) equal sign-off's.
 Sign-off's hold at FF of +8.4 ps follows the repair margin of 12 ps, as +14.8 ps followed
 20 before. Flat timing at the top has not yet been run on this tile, so the 6 ps that it
 took from hold inside a tile in release 1.1 is the figure that the margin rests on.
