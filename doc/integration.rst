@@ -39,8 +39,10 @@ supply, the obstruction on the pin's own layer is cut back by the layer's widest
 technology LEF (0.072 um on M4 and M5, 1.0 um on M8 and M9) and the cut runs out to the
 edge that the pin sits on, so the result pins are reached from the notch on their own layer.
 The chip's placement must therefore accept the vector unit inside the block's ``SIZE``
-rectangle, in the notch. The obstruction on the Pad layer is not cut over the M9 supply
-pins.
+rectangle, in the notch. Over each M9 supply pin shape the obstructions on the layers above
+(Pad, and V9 where the abstract has one) are cut back by that layer's widest spacing (3.0 um
+on Pad, 0.057 um on V9), so the chip's grid can drop vias onto ``VDD`` and ``VSS`` from
+above. Pad obstruction remains between the cuts, so a Pad strap cannot cross the L.
 
 The block routes signals on M2 to M7, and its power grid uses M8 and M9 (``VDD`` and
 ``VSS`` pins on M9 in the LEF). The tiles route on M1 to M5 only, and the block routes over

@@ -190,3 +190,22 @@ $(TOP_TILE_LEF):
 
 top-clean:
 	rm -rf $(TOP_WORK)
+
+# CLOCK TREE REPORT
+# The top's tree at one stage, one corner a session (flow/scripts/clock_report.tcl). TOP_CLOCK_ACTIVITY
+# can name the activity file of a sign-off power run, for power on the workload.
+TOP_CLOCK_STAGE ?= 4_cts
+TOP_CLOCK_ACTIVITY ?=
+TOP_CLOCK_REPORTS = $(TOP_WORK)/clock
+TOP_CLOCK_RUN = REPORT_STAGE=$(TOP_CLOCK_STAGE) REPORT_SDC=$(TOP_ROOT)/constraints/bamberg_mxu.func.sdc \
+    REPORT_ACTIVITY=$(TOP_CLOCK_ACTIVITY) \
+    REPORT_CLOCK_LAYER=M5 $(TOP_FLOW) run RUN_SCRIPT=$(TOP_ROOT)/flow/scripts/clock_report.tcl
+
+.PHONY: top-clock-report
+top-clock-report:
+	mkdir -p $(TOP_CLOCK_REPORTS)
+	for corner in slow typical fast; do \
+	    REPORT_CORNER=$$corner REPORT_FILE=$(TOP_CLOCK_REPORTS)/$(TOP_CLOCK_STAGE).$$corner.tsv \
+	        $(TOP_CLOCK_RUN) RUN_LOG_NAME_STEM=clock_$(TOP_CLOCK_STAGE)_$$corner || exit 1; \
+	done
+	python3 $(TOP_ROOT)/flow/scripts/clock_table.py $(TOP_CLOCK_REPORTS)/$(TOP_CLOCK_STAGE).*.tsv

@@ -197,7 +197,7 @@ if {[info exists ::env(REPORT_ACTIVITY)] && $::env(REPORT_ACTIVITY) ne ""} {
   line activity default
 }
 set power [sta::design_power [sta::cmd_scene]]
-foreach {group offset} {total 0 sequential 4 combinational 8 clock 12} {
+foreach {group offset} {total 0 sequential 4 combinational 8 clock 12 macro 16} {
   line power_${group}_mw [format %.3f [expr {[lindex $power [expr {$offset + 3}]] * 1e3}]]
 }
 close $report
