@@ -3,10 +3,11 @@
 # Flat timing of both routed netlists found u_tile_12/scan_out[3] -> u_network/op_y[415]/SI 1.1 ps short
 # of hold at FF, where the top's own timing gave it +12.4 ps. Endpoints that a tile's output reaches with
 # less than the margin get a delay cell in front of their pin, where their setup has 150 ps to spare;
-# the other paths from the tiles had more than 30 ps in the top's own timing. The views' tables follow the
-# tile's late path; with the top's early derate of 0.90 on the view, 'make view-margin' on the ninth top
-# sign-off run's netlists measured the views at most 6.8 ps (FF) and 15.0 ps (SS) above flat timing on
-# these endpoints, inside the 20 ps that the ECO gives (before that derate, 15.1 and 29.0 ps).
+# the other paths from the tiles had more than 30 ps in the top's own timing. The views are now shifted
+# to be hold-safe against flat timing of the tile alone (scripts/tile_views.py), which leaves out the
+# top's own drivers and loads. The views that held a 0.90 early derate read at most 6.8 ps (FF) and
+# 15.0 ps (SS) above flat timing at the top ('make view-margin'), and the 20 ps stay until the shifted
+# views have been measured there.
 # insert_buffer legalizes each new cell, so a caller runs this after a legalization. Returns the number
 # of delay cells.
 proc insert_tile_hold_cells {prefix margin} {
