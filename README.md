@@ -12,6 +12,34 @@ rectangle less its northeast quarter.
 ![The routed top on its L outline, the tiles as abstracts and the notch in the
 northeast](runs/bamberg_mxu_routed_small.png)
 
+## Toward release 1.2
+
+Release 1.2 plans both clock trees for power. It is not released yet: release 1.1 below is
+the current release, and its figures are the ones in the targets table. The work so far
+(`runs/2026-12-25-clock-trees.rst`):
+
+- The tile's tree has BUFx8 leaves for up to 16 registers within 20 um, a BUFx8 and
+  BUFx12f trunk and a BUFx8 root, where the stock tree had BUFx24 leaves and BUFx16f
+  roots. Each clock gate (ICGx3) drives its leaf buffers itself, so the gated shadow
+  registers arrive with the rest (+2.3 ps at SS routed, against 14.9 ps late at global
+  route before). The hold repair margin is 12 ps instead of 20, and a power recovery at
+  global route keeps 40 ps of setup margin.
+- The tile built from commit `93b6dda` says **SIGNOFF PASS** (28 checks, figures
+  recorded in `runs/signoff.csv`): 5.98 mW on the workload at TT (7.45 mW in release
+  1.1, goal 6.3 mW), setup +68.3 ps at SS, hold +8.4 ps at FF, 801 hold cells against
+  2,437.
+- The tile's timing views are written with no output load and shifted port by port
+  against flat timing of the tile (`scripts/tile_views.py`), so no port reads hold
+  optimistic at SS, TT or FF. The top's early derate of 0.90 on the views is gone.
+- The top's tree has BUFx8 leaves and a BUFx12f root, repeaters and gated roots in place
+  of an all-BUFx24 tree. At global route with the workload's activity its own cells read
+  9.2 mW against 11.7 mW for the stock tree. The top is being built again on the new
+  tile; its sign-off has not run yet.
+- The block's LEF leaves its M9 supply pins open from the layer above, and the LEF check
+  fails on a supply pin covered from above.
+- Power goals stand in both sign-off configurations: the tile at most 6.3 mW, and the
+  top's own cells (`power_mw - macro_power_mw`) at most 12.6 mW.
+
 ## Release 1.1
 
 This is release 1.1 of bamberg-mxu, built from commit `24e5771`. Its layout is release
