@@ -252,8 +252,175 @@ paths that tile outputs start at the top had +537 ps of flat setup in release 1.
 top's early derate of 0.90 on the views is gone. The routed ECO's extra 20 ps of hold on
 paths from the tiles stays until ``make view-margin`` has measured the new views.
 
+The top's tree
+--------------
+
+The top's experiments ran its clock tree stage and global route from the top placed on the
+tile views of commit ``a86cba2``, with the cluster settings of release 1.1 (10 registers
+within 30 um, a repeater every 50 um, tile clock pins clustered in twos within 20 um).
+The tree builder takes the root buffer for the repeaters and the gated roots as well, so
+the stock tree was BUFx24 throughout. Figures at global route (clock power at TT with
+default activity, spread and clock slew at SS):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - leaves, root and repeaters
+     - tree cells
+     - clock power (mW)
+     - spread (ps)
+     - clock slew (ps)
+     - hold cells
+   * - t0
+     - stock (BUFx24)
+     - 749
+     - 5.19
+     - 105.9
+     - 129.8
+     - 2,427
+   * - t1
+     - BUFx8, BUFx16f (characterised with BUFx12f and BUFx16f)
+     - 756
+     - 2.94
+     - 122.8
+     - 77.9
+     - 1,899
+   * - t2
+     - BUFx12f, BUFx24
+     - 750
+     - 3.79
+     - 79.7
+     - 130.8
+     - 2,381
+   * - t3
+     - BUFx8, BUFx16f (characterised with BUFx12f)
+     - 756
+     - 2.88
+     - 124.5
+     - 77.9
+     - 1,596
+   * - t4
+     - BUFx8, BUFx12f
+     - 769
+     - 2.77
+     - 111.6
+     - 77.9
+     - 1,552
+
+The spread is mostly the gated branches' (the free registers spread over 36 ps in t4).
+The slew figure here is the estimate on the longest tree nets before the routed ECO mends
+clock slew. The flow takes t4. With the workload's activity (from a sign-off activity run
+on the placed top), t0 read 11.74 mW for the top's own cells at global route and t4 9.27
+mW.
+
+The top run
+-----------
+
+The top was then built on the tile of commit ``93b6dda`` with the safe views and the top's
+SDC without the 0.90 derate. Its first global route stopped after the slew repair:
+
+::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 22%
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+Five gcells in the channels were one track over. The top's global route now reserves 22%
+of each layer (``flow/bamberg_mxu/pre_grt.tcl``), and the stage passed. At global route
+with the workload's activity, the top's own cells read 9.15 mW (clock tree 2.48 mW, 1,502
+hold cells), and the routed ECO began from setup +30.7 ps and hold +0.4 ps, where it put
+one delay cell on a path from a tile.
+
+The detailed route ended with one violation, which 64 iterations did not clear:
+
+::
+
+    violation type: Metal Spacing
+        srcs: inst:u_tile_15 net:u_gather/net7909
+        bbox = (120.7800, 86.9540) - (120.7980, 86.9680) on Layer M3
+
+The net runs from ``u_gather/place7910``, a buffer in the row 1.1 um below the bottom
+edge of ``u_tile_15``, and its M3 wire comes within spacing of the tile's obstruction at
+that edge. The routed ECO's incremental route left the same violation, so the ECO routed
+every signal net again from its guides.
+
+The ECO's full route left the same marker, and the trim and the finishing stage then ran.
+
+A sign-off run of the top with every group but ``drc``, ``coverage``, ``mutants``,
+``faults`` and ``record`` (``--only``, 26 groups) failed on one item:
+
+::
+
+    FAIL  clocks       14 of 16 items passed
+            fail slew/func/TT: 124.09 ps (at most 60), u_gather/gather_data[122]$_DFF_P_/CLK; 2 of 5151 pins over
+    SIGNOFF FAIL bamberg_mxu (not signed off): 25 passed; failed: clocks
+
+Its ``routing`` group passed, so sign-off's checker does not count the router's marker at
+the tile's edge. The register ``u_gather/gather_data[122]`` hangs on a trunk net of the
+register tree (``clknet_4_6_0_clk_regs``), which the slew repair at global route split with
+two max-length buffers (``max_length8673`` and ``max_length8672``, BUFx16f). The register
+sits 136 um (Manhattan) from the buffer that drives it. The routed ECO mends clock slew
+(``flow/bamberg_mxu/clock_slew.tcl``) only where a tree net's buffer sinks see too much of
+it, and a register on a trunk net is not among them. That is the next fault to mend.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - release 1.1
+     - this run
+   * - block power on the workload at TT
+     - 184.4 mW
+     - 157.4 mW
+   * - top's own cells
+     - 14.8 mW
+     - 11.36 mW (goal 12.6 mW, met)
+   * - clock tree
+     - 4.96 mW (695 BUFx24)
+     - 2.85 mW (306 BUFx8, 426 BUFx12f and the clock gates)
+   * - registers
+     - 3.92 mW (5,151)
+     - 3.94 mW (5,151)
+   * - logic
+     - 5.19 mW
+     - 3.88 mW
+   * - hold cells
+     - 0.62 mW (2,719)
+     - 0.69 mW (3,015)
+   * - setup at SS
+     - +16.6 ps
+     - +29.9 ps
+   * - hold at FF
+     - +3.1 ps
+     - +5.2 ps
+   * - port skew at SS
+     - 56.0 ps (of 62.5)
+     - 53.7 ps
+   * - clock slew
+     - 54.5 ps at TT (of 60)
+     - 124.1 ps at TT, failed
+   * - static IR drop
+     - 1.46%
+     - 1.05%
+   * - placed cells
+     - 23,941
+     - 21,574
+
+The top's split is ``scripts/power_split.py`` on this run's ``power/instances.tsv``; its
+hold cells are the cells named by the resizer's and the ECO's hold repairs.
+
+Flat timing of both routed netlists (``make flat-timing``, ``--require-met``) met every
+figure: the whole design +20.3 ps of setup at SS (+4.7 ps in release 1.1), hold +13.0 ps
+at SS and +5.5 ps at FF (+3.1 ps), and per instance operand setup +639.7 ps, drain setup
++550.3 ps, operand hold +12.7 ps at FF. With the tile's hold margin at 12 ps, flat timing
+keeps +5.5 ps of hold at FF over the whole design. The quick own checks (four-state
+reset, floorplan checks of both levels, scan shift of the tile's 4 chains) passed.
+
 What was not run
 ----------------
 
-- Flat timing, ``make view-margin`` and the scan shift of both levels together, which
-  need the routed top.
+- ``drc``, ``coverage``, ``mutants``, ``faults`` and ``record`` of the top's sign-off. The
+  RTL and the bench are unchanged, and those groups passed at the tile.
+- A release run from a clean checkout with an empty build folder, and ``make views``.
+- The scan shift of the top's 17 chains and ``make view-margin`` had not finished when
+  this record was written.

@@ -404,3 +404,58 @@ does not give the figure.
      - 0
      - 3,850
      - ``2026-12-24-release-1.1.rst``
+   * - 2026-12-25
+     - ``mxu_tile``
+     - tree experiments v0 to v5 and gate edits at the clock tree stage and global route, from the placed tile of ``bec2560``
+     - global route
+     - -
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``2026-12-25-clock-trees.rst``
+   * - 2026-12-25
+     - ``mxu_tile``
+     - planned tree, hold margin 12 ps, power recovery at global route (``a86cba2``)
+     - GDS, sign-off FAIL: 210 pins over the slew limit after the recovery
+     - +69.7
+     - -
+     - +8.1 (FF)
+     - 0
+     - 0
+     - 3,250.7
+     - ``2026-12-25-clock-trees.rst``
+   * - 2026-12-25
+     - ``mxu_tile``
+     - slew repair after the recovery (``93b6dda``), 5.98 mW
+     - GDS, **SIGNOFF PASS**, figures recorded
+     - +68.3
+     - -
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 3,252.7
+     - ``2026-12-25-clock-trees.rst``
+   * - 2026-12-25
+     - ``bamberg_mxu``
+     - tree experiments t0 to t4 at the clock tree stage and global route, on the tile views of ``a86cba2``
+     - global route
+     - +178.0 (t4, grt)
+     - -
+     - -
+     - 0
+     - -
+     - -
+     - ``2026-12-25-clock-trees.rst``
+   * - 2026-12-25
+     - ``bamberg_mxu``
+     - planned tree on the tile of ``93b6dda`` with safe views; first global route stopped with GRT-0116, second with 22% layer adjustment passed; routed ECO and trim
+     - GDS, sign-off without ``drc`` FAIL: clock slew 124.1 ps at one register (2 pins); own cells 11.36 mW
+     - +29.9
+     - -
+     - +5.2 (FF)
+     - 0
+     - 1 router marker, not counted by sign-off
+     - 3,471.3
+     - ``2026-12-25-clock-trees.rst``

@@ -32,9 +32,16 @@ the current release, and its figures are the ones in the targets table. The work
   against flat timing of the tile (`scripts/tile_views.py`), so no port reads hold
   optimistic at SS, TT or FF. The top's early derate of 0.90 on the views is gone.
 - The top's tree has BUFx8 leaves and a BUFx12f root, repeaters and gated roots in place
-  of an all-BUFx24 tree. At global route with the workload's activity its own cells read
-  9.2 mW against 11.7 mW for the stock tree. The top is being built again on the new
-  tile; its sign-off has not run yet.
+  of an all-BUFx24 tree. The top built on the new tile (the flow of commit `f347a7c`, whose stages the stamps
+  still find current at the README's commit, with its
+  global route reserving 22% of each layer) is **not signed off**. A sign-off run without
+  `drc`, `coverage`, `mutants`, `faults` and `record` failed on clock slew alone: 124.1 ps
+  at TT (at most 60) at one register, `u_gather/gather_data[122]`, which hangs on a trunk
+  net that the slew repair split with max-length buffers, where the routed ECO does not
+  look. Its other figures: the top's own cells 11.36 mW (14.8 mW in release 1.1, goal
+  12.6 mW), the block 157.4 mW (184.4 mW), port skew 53.7 ps (56.0 ps), setup +29.9 ps
+  at SS, hold +5.2 ps at FF, static IR drop 1.05%. Flat timing of both levels met every
+  figure (whole design +20.3 ps setup at SS, +5.5 ps hold at FF).
 - The block's LEF leaves its M9 supply pins open from the layer above, and the LEF check
   fails on a supply pin covered from above.
 - Power goals stand in both sign-off configurations: the tile at most 6.3 mW, and the
