@@ -416,6 +416,26 @@ at SS and +5.5 ps at FF (+3.1 ps), and per instance operand setup +639.7 ps, dra
 keeps +5.5 ps of hold at FF over the whole design. The quick own checks (four-state
 reset, floorplan checks of both levels, scan shift of the tile's 4 chains) passed.
 
+The block's LEF
+---------------
+
+The LEF writer (``scripts/block_lef.py``) now opens the obstructions above the supply pins
+of the top supply layer, so a chip grid can drop vias onto the M9 pins from the Pad layer,
+and its check fails on such a pin covered from above. On an abstract written from this
+run's routed top with ``write_abstract_lef -bloat_occupied_layers``, the LEF that release
+1.1's writer makes fails the new check, and the new writer's LEF passes it:
+
+::
+
+    release 1.1's writer:  FAIL: ... supply pin shapes covered from above 72 of 72
+        FAULT supply: supply pin VDD M9 (514.692 0.261 516.292 172.36) lies under obstruction Pad (0 0 520.08 173.36)
+    new writer:            supply pin shapes reachable from above: 72 of 72
+                           PASS
+
+The abstract also gives the rails' M1 and M2 stubs at the die edge as supply pins. A first
+version of the writer opened every layer above those too (358 shapes, 1,619 rectangles),
+so both the writer and the check now take the top supply layer's shapes alone.
+
 What was not run
 ----------------
 

@@ -404,6 +404,13 @@ def above(pin_layer, layer):
     return STACK.index(layer) > STACK.index(pin_layer)
 
 
+# The grid above lands on the supply pins of the top supply layer. The rails' stubs that the abstract
+# also gives as pins at the die edge (M1, M2) are reached from the side, like the signal pins.
+def top_supply_layer(abstract):
+    layers = [layer for _, layer, _, supply in abstract.pins if supply]
+    return max(layers, key=STACK.index) if layers else None
+
+
 def obstructions(abstract, notch, clearances):
     width, height = abstract.size
     arms = [(0, 0, width, notch[1]), (0, notch[1], notch[0], height)]
@@ -413,7 +420,8 @@ def obstructions(abstract, notch, clearances):
         holes = [pin_hole(rect, clearances[layer], edges)
                  for _, pin_layer, rect, _ in abstract.pins if pin_layer == layer]
         holes += [grow(rect, clearances[layer])
-                  for _, pin_layer, rect, supply in abstract.pins if supply and above(pin_layer, layer)]
+                  for _, pin_layer, rect, supply in abstract.pins
+                  if supply and pin_layer == top_supply_layer(abstract) and above(pin_layer, layer)]
         result[layer] = [rect for arm in arms for rect in subtract(arm, holes)]
     return result
 
@@ -455,7 +463,8 @@ def main():
         # Supply pins are also opened on every obstruction layer above their own, by that layer's widest
         # spacing (3 um on Pad): the chip's grid drops its vias onto them from above, and its landing
         # metal there is spaced from the obstruction like any wire.
-        supply_shapes = [(layer, rect) for _, layer, rect, supply in abstract.pins if supply]
+        supply_shapes = [(layer, rect) for _, layer, rect, supply in abstract.pins
+                         if supply and layer == top_supply_layer(abstract)]
         open_layers = [layer for layer in abstract.obs_layers
                        if any(above(pin_layer, layer) for pin_layer, _ in supply_shapes)]
 

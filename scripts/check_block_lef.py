@@ -211,10 +211,11 @@ def check(shapes, supplies, obstructions, notch):
             message = f"result pin {pin} cannot be reached from the notch: " + "; ".join(reasons)
             faults["result"].append(message)
 
-    # supply pins from the layers above
+    # supply pins of the top supply layer from the layers above
+    top = max((layer for pin, layer, _ in shapes if pin in supplies), key=STACK.index)
     covered = set()
     for index, (pin, layer, rect) in enumerate(shapes):
-        if pin not in supplies:
+        if pin not in supplies or layer != top:
             continue
         for other in obstructions:
             if STACK.index(other) <= STACK.index(layer):
@@ -247,7 +248,8 @@ def main():
         sys.exit(1)
 
     faults, results, covered = check(shapes, supplies, obstructions, notch)
-    supply_shapes = sum(1 for pin, _, _ in shapes if pin in supplies)
+    top = max((layer for pin, layer, _ in shapes if pin in supplies), key=STACK.index)
+    supply_shapes = sum(1 for pin, layer, _ in shapes if pin in supplies and layer == top)
     for kind, messages in faults.items():
         for message in messages:
             print(f"FAULT {kind}: {message}")
