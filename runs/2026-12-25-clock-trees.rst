@@ -185,6 +185,11 @@ clock tree counts the tree builder's buffers, its dummy loads and the clock gate
 counts every other cell but registers and hold cells. The release 1.1 column is the split
 that was read from that release's run.
 
+.. image:: 2026-12-25-mxu_tile_routed.png
+   :width: 50%
+
+The routed tile of commit ``93b6dda`` (``make tile-pictures``).
+
 The tile's tree at each stage (``make tile-clock-report``, workload activity at TT, arrivals
 at SS):
 
