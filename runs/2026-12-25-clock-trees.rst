@@ -421,6 +421,20 @@ at SS and +5.5 ps at FF (+3.1 ps), and per instance operand setup +639.7 ps, dra
 keeps +5.5 ps of hold at FF over the whole design. The quick own checks (four-state
 reset, floorplan checks of both levels, scan shift of the tile's 4 chains) passed.
 
+``make view-margin`` on these netlists times every top register fed by a tile output with
+the shifted views and flat:
+
+::
+
+    SS: 144 endpoints (96 found one way only); excess min -9.4, median -8.2, max -7.8; worst flat slack 60.5
+    FF: 144 endpoints (96 found one way only); excess min -3.8, median -2.5, max -2.4; worst flat slack 23.4
+    view_margin: PASS
+
+No endpoint now reads more hold with the views than flat (release 1.1, with the 0.90
+derate: up to 15.0 ps at SS and 6.7 ps at FF). The routed ECO's extra 20 ps of hold on
+paths from the tiles is no longer called for by this measurement, and can go in the next
+build.
+
 The block's LEF
 ---------------
 
@@ -447,5 +461,4 @@ What was not run
 - ``drc``, ``coverage``, ``mutants``, ``faults`` and ``record`` of the top's sign-off. The
   RTL and the bench are unchanged, and those groups passed at the tile.
 - A release run from a clean checkout with an empty build folder, and ``make views``.
-- The scan shift of the top's 17 chains and ``make view-margin`` had not finished when
-  this record was written.
+- The scan shift of the top's 17 chains had not finished when this record was written.
