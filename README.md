@@ -30,7 +30,11 @@ the current release, and its figures are the ones in the targets table. The work
   2,437.
 - The tile's timing views are written with no output load and shifted port by port
   against flat timing of the tile (`scripts/tile_views.py`), so no port reads hold
-  optimistic at SS, TT or FF. The top's early derate of 0.90 on the views is gone.
+  optimistic at SS, TT or FF. The top's early derate of 0.90 on the views is gone, and
+  `make view-margin` at the top finds no endpoint fed by a tile that reads more hold with
+  the views than flat (worst excess -7.8 ps at SS and -2.4 ps at FF, against +15.0 and
+  +6.7 ps in release 1.1). The clock-to-output arcs read setup optimistic by up to
+  32.0 ps at SS, because one table cannot be right on both sides.
 - The top's tree has BUFx8 leaves and a BUFx12f root, repeaters and gated roots in place
   of an all-BUFx24 tree. The top built on the new tile (the flow of commit `f347a7c`, whose stages the stamps
   still find current at the README's commit, with its
@@ -46,6 +50,12 @@ the current release, and its figures are the ones in the targets table. The work
   fails on a supply pin covered from above.
 - Power goals stand in both sign-off configurations: the tile at most 6.3 mW, and the
   top's own cells (`power_mw - macro_power_mw`) at most 12.6 mW.
+
+Still to do for release 1.2: the routed ECO must mend clock slew at registers on trunk
+nets, its extra 20 ps of hold on paths from the tiles can go now that the views are
+measured safe, the router leaves one spacing marker against `u_tile_15`'s edge (not
+counted by sign-off's routing check), and `make release` has to run from a clean checkout
+with an empty build folder. Release 1.1 rebuilds from commit `24e5771`.
 
 ## Release 1.1
 
