@@ -461,4 +461,13 @@ What was not run
 - ``drc``, ``coverage``, ``mutants``, ``faults`` and ``record`` of the top's sign-off. The
   RTL and the bench are unchanged, and those groups passed at the tile.
 - A release run from a clean checkout with an empty build folder, and ``make views``.
-- The scan shift of the top's 17 chains had not finished when this record was written.
+- Why the scan shift of the top (``make scan-shift-top``) failed. It traced the 17 chains
+  through both routed netlists and stopped before shifting:
+
+  ::
+
+      scan_shift: chain 16: 192 flops, non-inverting
+      scan_shift: FAIL, the chains hold 50334 flops but the netlist has 50335 scan flops
+
+  One scan flop of the 50,335 lies on no chain. The tile's own shift passed with all
+  2,824 of its flops in its 4 chains. Which flop it is was not traced.
