@@ -469,5 +469,10 @@ What was not run
       scan_shift: chain 16: 192 flops, non-inverting
       scan_shift: FAIL, the chains hold 50334 flops but the netlist has 50335 scan flops
 
-  One scan flop of the 50,335 lies on no chain. The tile's own shift passed with all
-  2,824 of its flops in its 4 chains. Which flop it is was not traced.
+  The chain lengths come from the simulated shift, and they add up to one flop fewer than
+  the netlist's scan flops. The tile's own shift passed with all 2,824 of its flops in
+  its 4 chains. The shift runs on zero-delay cell models, where a flop whose clock passes
+  through a different number of cells than its neighbour's can take the neighbour's new
+  value and hide a stage (the script's own note). The register on the trunk net above,
+  behind two max-length buffers, is such a flop; whether it is the hidden stage, or a flop
+  is truly off the chains, was not traced.

@@ -51,8 +51,8 @@ the current release, and its figures are the ones in the targets table. The work
 - Power goals stand in both sign-off configurations: the tile at most 6.3 mW, and the
   top's own cells (`power_mw - macro_power_mw`) at most 12.6 mW.
 
-Still to do for release 1.2: the scan shift of the top failed, since one of its 50,335
-scan flops lies on no chain (not yet traced); the routed ECO must mend clock slew at
+Still to do for release 1.2: the scan shift of the top failed, its 17 chains adding up to
+one flop fewer than its 50,335 scan flops (cause not yet traced); the routed ECO must mend clock slew at
 registers on trunk nets, its extra 20 ps of hold on paths from the tiles can go now that the views are
 measured safe, the router leaves one spacing marker against `u_tile_15`'s edge (not
 counted by sign-off's routing check), and `make release` has to run from a clean checkout
