@@ -23,6 +23,10 @@ module mxu_ring (
 
   localparam logic [2:0] RUN_DROP = 3'd4;  // run too long, or not preceded by an idle cycle
 
+  // core_in_reset stays high for this many clk cycles after rst_n rises, so that a reset of the
+  // minimum 4 cycles lasts 16 clk cycles (20 ns, four ring cycles) at the ring's synchronizer.
+  localparam logic [3:0] RESET_HOLD = 4'd12;
+
   logic        in_valid_q;
   logic [15:0] in_data_q;
   logic [2:0]  run_length;
@@ -42,6 +46,7 @@ module mxu_ring (
   logic        seed_request;
   logic        seed_ack_sync;
   logic        core_in_reset_sync;
+  logic        reset_seen;
   logic        seed_busy;
   logic [31:0] hold_seed;
   logic [3:0]  hold_tile;
@@ -49,6 +54,7 @@ module mxu_ring (
   logic        core_request;
   logic        seed_ack;
   logic        core_in_reset;
+  logic [3:0]  reset_hold;
 
   logic [31:0] read_data;
   logic [15:0] out_header;
@@ -108,7 +114,7 @@ module mxu_ring (
   always_comb begin
     case (header_address)
       ADDRESS_ID: read_data = ID_VALUE;
-      ADDRESS_STATUS: read_data = {30'd0, seed_busy, core_in_reset_sync};
+      ADDRESS_STATUS: read_data = {30'd0, seed_busy, core_in_reset_sync || reset_seen};
       ADDRESS_SEED_DATA: read_data = seed_register;
       default: read_data = 32'd0;
     endcase
@@ -119,6 +125,21 @@ module mxu_ring (
       seed_register <= 32'd0;
     end else if (take_write && header_address == ADDRESS_SEED_DATA) begin
       seed_register <= {high_word, low_word};
+    end
+  end
+
+  // Core reset status
+  // A core reset seen by the synchronizer is held until a STATUS read has returned it, so that a
+  // controller learns of every core reset whatever its polling interval. The read that returns it
+  // clears the flag unless the core is still seen in reset. After a ring reset the flag is set,
+  // because a core reset during the ring reset cannot be seen.
+  always_ff @(posedge ring_clk) begin
+    if (!ring_rst_n) begin
+      reset_seen <= 1'b1;
+    end else if (packet_done && take && !header_write && header_address == ADDRESS_STATUS) begin
+      reset_seen <= core_in_reset_sync;
+    end else if (core_in_reset_sync) begin
+      reset_seen <= 1'b1;
     end
   end
 
@@ -213,10 +234,13 @@ module mxu_ring (
   );
 
   // Handshake and load
-  // The acknowledge follows the synchronized request in and out of reset, so
-  // a load happens only on a rising request seen while rst_n is high.
+  // The acknowledge rises only while rst_n is high, in the cycle that the load
+  // is registered, and falls with the request in or out of reset. A request
+  // that reaches the core during rst_n therefore stays pending, with STATUS[1]
+  // high, until the tile is loaded after release, and an acknowledge that is
+  // already high when rst_n falls gives no second load.
   always_ff @(posedge clk) begin
-    seed_ack <= core_request;
+    seed_ack <= core_request && (rst_n || seed_ack);
   end
 
   always_ff @(posedge clk) begin
@@ -235,10 +259,13 @@ module mxu_ring (
     end
   end
 
-  // Core reset status
+  // Core reset status, held RESET_HOLD cycles past the reset
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       core_in_reset <= 1'b1;
+      reset_hold <= RESET_HOLD;
+    end else if (reset_hold != 4'd0) begin
+      reset_hold <= reset_hold - 4'd1;
     end else begin
       core_in_reset <= 1'b0;
     end

@@ -46,7 +46,7 @@ reason = "request and acknowledge levels of the seed handshake, each held until 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ring.core_in_reset"]
-reason = "status level read by the ring's status register; it stays in reset until the first synchronized value"
+reason = "core reset status level, held 12 clk cycles past rst_n so that it lasts at least four ring cycles, and kept in the ring domain until a STATUS read returns it; it reads as in reset until the first synchronized value"
 
 [[crossing]]
 scheme = "qualified"
