@@ -104,6 +104,23 @@ def main():
         if not path.is_file():
             fail(f"missing {path}")
 
+    # CLOCK-TO-OUTPUT DELAY
+    # The kit's models have zero delay, so a flop clocked through more tree buffers than the flop
+    # before it on its chain samples that flop's new output in the same time step and hides a stage.
+    # The flops and latches of a run-time copy drive their outputs 50 ps after the edge, later than
+    # any clock arrival in a simulation without delays.
+    delayed = []
+    for path in models:
+        text = path.read_text(errors="replace")
+        text, count = re.subn(r"^(\s*)buf \((QN?), (int_fwire_IQN?)\);", r"\1buf #0.05 (\2, \3);", text, flags=re.M)
+        if path.name.startswith("asap7sc7p5t_SEQ") and count == 0:
+            fail(f"no flop output found in {path}")
+        if count:
+            path = work / path.name
+            path.write_text("`timescale 1ns / 1ps\n" + text)
+        delayed.append(path)
+    models = delayed
+
     netlists = []
     for index, path in enumerate(netlist_paths):
         if path.suffix == ".odb":
@@ -289,8 +306,8 @@ endmodule
         fail("\n".join(problems))
 
     # FLOP COUNT
-    # With zero-delay models a flop whose clock arrives a few events late can take its
-    # neighbour's new value and hide a stage, so the lengths must add up to the scan flops.
+    # The lengths must add up to the scan flops, so that a flop on no chain, or a stage that a
+    # simulation race hides, fails the check.
     flops = scan_flop_count(netlist_text, arguments.top)
     if sum(lengths) != flops:
         fail(f"the chains hold {sum(lengths)} flops but the netlist has {flops} scan flops")

@@ -78,6 +78,7 @@ global_route -start_incremental
 # before data repair, because it moves the clock arrival of the registers behind them.
 source $::env(TOP_SCRIPTS)/clock_slew.tcl
 repair_clock_sink_slew 320 eco_clock
+utl::report "Register clock nets repaired for slew: [repair_register_clock_slew 60 BUFx8_ASAP7_75t_L eco_clock_register]"
 
 # PORT REGISTER SKEW
 # Port registers must be clocked within 5% of the period of the registers' mean (the sign-off limit).
