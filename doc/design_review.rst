@@ -5,16 +5,16 @@ bamberg-mxu design review
 The plan was reviewed against the requirements before design work began, by reading
 only. Concrete cases were worked through it on ordinary operation, on limits and errors,
 and on the area, timing, clock and power budgets, and only faults shown with a failing case
-were kept (R1 to R12). Three further faults (C1 to C3) were found later by reading the
-plan against the same cases. The specification carries every fix below. Bench
-runs are named as in the testbench, and scripts by their check.
+were kept (R1 to R12). Five further faults were found later, C1 to C3 by reading the plan
+against the same cases and C4 and C5 in the RTL of the ring node. The specification carries
+every fix below. Bench runs are named as in the testbench, and scripts by their check.
 
 Sign-off plants the faults that live in the RTL again. Each patch in
 ``tests/cases/faults/`` brings one back into a copy of the project, and the ``faults``
 check requires the bench run named below to fail on it: R1 (two patches, exponent and
-NaN flag) and C3 at the tile, R2, R3, R4, R5, R7, R8, R9 and C1 at the top. R6, R10, R11,
-R12 and C2 are faults of scan insertion, floorplan, clock tree or tile size, and are not
-planted.
+NaN flag) and C3 at the tile, R2, R3, R4, R5, R7, R8, R9, C1, C4 and C5 at the top. R6,
+R10, R11, R12 and C2 are faults of scan insertion, floorplan, clock tree or tile size, and
+are not planted.
 
 .. list-table::
    :header-rows: 1
@@ -59,8 +59,9 @@ planted.
        default seed, and ``rst_n`` alone reload the last tile after release.
      - high
      - Four-phase level handshake, load only on a rising request with the acknowledge low,
-       request cleared by a ring reset without an edge, acknowledge following the request
-       during ``rst_n``, seed and tile in a holding register.
+       request cleared by a ring reset without an edge, acknowledge not reset by ``rst_n``,
+       rising only with a load out of reset and falling with the request, seed and tile in a
+       holding register.
      - seed_resets, resets
    * - R6
      - A registered ``scan_en`` in the tile shifted its own pattern into SE and TE pins and
@@ -133,3 +134,23 @@ planted.
      - The product is made two's complement first and then shifted arithmetically, so the
        case gives −56 (code 0xA8).
      - first_update, model tests
+   * - C4
+     - A SEED_CTRL write decided during ``rst_n`` was completed without a load. With
+       SEED_DATA 0xCAFEBABE, ``rst_n`` low for 100 cycles and a SEED_CTRL write to tile 3
+       decided inside it, STATUS reads from the sixth ring cycle after the decision
+       returned 0x1 during the reset, and tile 3 then rounded with the reset value
+       32'h1D87_2B41.
+     - medium
+     - The acknowledge rises only while ``rst_n`` is high, in the cycle the load is
+       registered, and falls with the request at any time. A request that reaches the core
+       during ``rst_n`` stays pending with STATUS[1] high and loads the tile after release.
+     - seed_in_reset
+   * - C5
+     - A 4-cycle ``rst_n`` could pass unseen in STATUS[0]. With ``ring_clk`` at 5,020 ps and
+       the core-in-reset level rising 15 ps after a ring edge, no ring edge sampled it. With
+       STATUS polled back to back, 312 of 409 resets of 4 cycles were never reported.
+     - medium
+     - The core side holds the level 12 ``clk`` cycles past ``rst_n``, 16 cycles (four ring
+       cycles) for the shortest reset. The ring side keeps a seen reset in a flag until a
+       STATUS read has returned it, and a ring reset sets the flag.
+     - reset_status

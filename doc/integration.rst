@@ -227,10 +227,15 @@ SRAM clock pins are left out. The block's port budgets count from the mean.
 
 Either reset may be applied alone. The ring keeps working through a core reset, and the
 core keeps computing through a ring reset. Both resets must be released synchronously to
-their own clock, because the block contains no reset synchronizers. A seed written before
-or during a core reset is normally lost, although one that reaches the core at the end of
-the reset still loads. The ring controller therefore writes the seeds again after ``rst_n``
-rises (STATUS[0] tells it when).
+their own clock, because the block contains no reset synchronizers.
+
+A core reset returns every LFSR to its reset value, so the ring controller must write the
+seeds again after it. STATUS[0] reads 1 in at least one STATUS read after every core reset
+of 4 cycles or more, whatever the polling interval, and the controller writes the seeds once
+STATUS[0] reads 0. A SEED_CTRL write made during the reset is not lost. Its request waits
+with STATUS[1] high and loads the tile after release, so only one seed can be written
+during a reset and the other tiles are written after it. The timing is given in the
+interface specification (Register map, Resets at the ports).
 
 The internal crossings between the two domains are synchronized inside the block. The
 chip constraints need only declare ``clk`` and ``ring_clk`` asynchronous.

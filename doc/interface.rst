@@ -320,16 +320,27 @@ Register map
      -
      - a write with data[3:0] = tile number starts a transfer
 
-Other addresses read 0 and ignore writes, and writes to RO registers are ignored. STATUS[0]
-is the core reset, registered twice on ``clk`` and synchronized into the ring domain. It
-follows ``rst_n`` two ``clk`` cycles plus two to three ring cycles late, and it reads 1
-after a ring reset until the synchronizer has caught up.
+Other addresses read 0 and ignore writes, and writes to RO registers are ignored.
+
+STATUS[0] reports core resets. The node's core side raises a core-in-reset level at the
+second edge that samples ``rst_n`` low and lowers it at the 14th edge that samples ``rst_n``
+high, so the shortest reset (4 cycles) gives a level 16 ``clk`` cycles (four ring cycles)
+long. The ring side synchronizes the level, two to three ring cycles late, and keeps a flag
+that is set while the synchronized level is high and by a ring reset. A STATUS read returns
+the synchronized level ORed with the flag, and then loads the flag with the synchronized
+level. Every read up to and including the first one that finds the core out of reset
+therefore returns STATUS[0] = 1, and every core reset of 4 cycles or more is returned by at
+least one read, whatever the polling interval. After a ring reset the synchronized level
+also reads 1 until the synchronizer has caught up.
+
 STATUS[1] is high while the seed request or its synchronized acknowledge is high.
 
 A SEED_CTRL write while no transfer is busy copies SEED_DATA and the tile number into the
 holding register and raises the request. The core then loads the LFSR of tile
-``u_tile_<n>`` with that seed, and STATUS[1] falls once the handshake has completed. Software
-polls STATUS[1] before the next SEED_CTRL write.
+``u_tile_<n>`` with that seed, and STATUS[1] falls once the handshake has completed. A
+request that reaches the core while ``rst_n`` is low waits there with STATUS[1] high. The
+tile is loaded after release (see Resets at the ports), and STATUS[1] falls four to seven
+ring cycles after the load. Software polls STATUS[1] before the next SEED_CTRL write.
 
 
 Scan ports
@@ -360,12 +371,15 @@ Resets at the ports
      - ``ld_ready``, ``cmd_ready`` and ``res_valid`` are low from the cycle after the first
        edge that samples ``rst_n`` low. Skid, queue, banks and FIFO empty, products in
        flight and undelivered results dropped, LFSRs at 32'h1D87_2B41. The ring works on
-       and STATUS[0] reads 1. The top's control logic takes ``rst_n`` from the pin, and the
-       tiles and the ring's core side take a registered copy one cycle later.
+       and STATUS[0] reads 1. A seed request that reaches the core side waits for release.
+       The top's control logic takes ``rst_n`` from the pin, and the tiles and the ring's
+       core side take a registered copy one cycle later.
    * - first cycles after ``rst_n``
      - ``ld_ready`` and ``cmd_ready`` rise in the cycle after the first edge that samples
        ``rst_n`` high. A beat or command offered from then on is taken and processed
-       normally.
+       normally. A seed request that waited through the reset is registered as a load at
+       the second edge that samples ``rst_n`` high, and its tile's LFSR holds the seed from
+       the fifth edge on, before any product can drain.
    * - ``ring_rst_n`` low
      - ``ring_out_valid`` low, ring input dropped, SEED_DATA 0, seed request cleared. The
        core keeps computing and the result stream is not affected.
@@ -438,17 +452,17 @@ Colliding requests
        while no product drains.
    * - seed transfer cut by ``ring_rst_n``
      - The request is cleared. The tile is loaded at most once, and only with the written
-       seed, depending on whether the request reached the core before it was cleared.
-   * - seed transfer cut by ``rst_n``, or SEED_CTRL written while ``rst_n`` is low
-     - The core-side request synchronizer is not reset by ``rst_n``, and the acknowledge
-       follows the synchronized request. The handshake completes and STATUS[1] falls
-       without a load. After release the LFSRs hold their reset value, and seeds must be
-       written again.
-   * - seed request sampled by the core's first synchronizer stage at the last edge that
-       samples ``rst_n`` low
-     - The request reaches the load logic after the core side has left reset, and the tile
-       is loaded after release. This is a real write of the last seed, so the load is
-       correct.
+       seed, depending on whether the core registered the load before the request was
+       cleared.
+   * - SEED_CTRL written while ``rst_n`` is low, or seed transfer cut by ``rst_n`` before
+       its load
+     - The request waits at the core side, and STATUS[1] stays high through the reset.
+       After release the tile is loaded once with the written seed, and STATUS[1] then
+       falls. Every other LFSR holds its reset value.
+   * - seed transfer whose load was registered before ``rst_n`` reached the core side
+     - The acknowledge stays high until the request falls, so the tile is not loaded
+       again. The reset returns its LFSR to 32'h1D87_2B41 like every other, and STATUS[1]
+       falls when the handshake completes.
 
 
 Tile interface

@@ -541,11 +541,28 @@ defined, and no port accepts a transfer while the logic behind it is in reset.
        FIFO empty, products in flight dropped, every LFSR back to 32'h1D87_2B41. The top's
        control logic takes ``rst_n`` from the pin. The tiles and the ring's core side take
        a copy registered in the top one cycle later, and each tile registers it once more
-       before use. The ring keeps working and STATUS reports the core in reset.
+       before use. The ring keeps working, STATUS[0] reports the reset, and a seed request
+       that reaches the core side waits for release.
    * - ``ring_rst_n`` low (at least 2 ``ring_clk`` cycles)
      - ``ring_out_valid`` low, ring input dropped, ring registers to their defaults, seed
        request cleared. The core keeps computing. After release the node drops words
        until it has seen one idle input cycle.
+
+Core reset status
+-----------------
+
+The ring node's core side raises a core-in-reset level while ``rst_n`` is low and holds it
+for 12 ``clk`` cycles after release (``RESET_HOLD``). The shortest reset of 4 cycles then
+gives a level of 16 ``clk`` cycles (20 ns), four ring cycles, which a two-flop synchronizer
+in the ring domain cannot miss at any phase of the two clocks.
+
+The ring side keeps a reset it has seen in a flag until a STATUS read has returned it, so a
+controller learns of every core reset of 4 cycles or more whatever its polling interval.
+STATUS[0] is the synchronized level ORed with the flag. A STATUS read loads the flag with
+the synchronized level, so it clears the flag unless the core is still seen in reset. A ring
+reset sets the flag, because a core reset during a ring reset cannot be seen. After either
+reset STATUS[0] therefore reads 1 up to and including the first read that finds the core
+out of reset.
 
 Seed transfer
 -------------
@@ -555,20 +572,25 @@ raises a request. The transfer into the core domain is a four-phase level handsh
 two-flop synchronizers (``mxu_sync``) on the request and the acknowledge.
 
 - The core loads the named tile's LFSR only when it sees the synchronized request high
-  while its acknowledge is low, and then raises the acknowledge.
-- The acknowledge falls when the synchronized request is low, and the ring side drops the
-  request when it sees the acknowledge.
+  while its acknowledge is low and ``rst_n`` is high. The acknowledge rises in the cycle
+  the load is registered.
+- The acknowledge falls when the synchronized request is low, in or out of reset, and the
+  ring side drops the request when it sees the acknowledge.
 - The holding register changes only on a SEED_CTRL write accepted while no transfer is
   busy, so it is stable whenever the request is high.
 - A ring reset clears the request without making a rising edge.
-- The core-side request synchronizer and the acknowledge are not reset by ``rst_n``, so
-  the acknowledge follows the synchronized request while ``rst_n`` is low and no load is
-  made.
+- The core-side request synchronizer and the acknowledge are not reset by ``rst_n``. A
+  request that reaches the core during ``rst_n`` therefore stays pending, with STATUS[1]
+  high, and loads the tile after release. An acknowledge that is already high when
+  ``rst_n`` falls stays high until the request falls, so a transfer loaded before the reset
+  is not loaded again.
 
-So a ring reset alone never causes a load, ``rst_n`` alone never causes a load after its
-release, and no load uses data other than the last written seed and tile. The load
-reaches the tile on ``seed_data`` and its own ``seed_load`` strobe. The port timing around
-both resets and the seed cases at their edges are given in the interface specification.
+So no load happens without a pending SEED_CTRL write, each accepted write loads its tile at
+most once, and no load uses data other than the last written seed and tile. After a core
+reset every LFSR holds its reset value, except that of a tile whose transfer was pending at
+release, which is loaded with the written seed. The load reaches the tile on
+``seed_data`` and its own ``seed_load`` strobe. The port timing around both resets and the
+seed cases at their edges are given in the interface specification.
 
 
 Scan
