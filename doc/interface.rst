@@ -168,8 +168,16 @@ carries ``ld_last`` or with its 256th beat, and its length (1 to 256) is kept wi
 bank. A beat after the 256th without ``ld_last`` starts the next fill.
 
 The load port has a skid of two beats, and ``ld_ready`` is low when the skid is full or
-``rst_n`` is low. Beats leave the skid at one per cycle once their fill's command has been
-accepted and its bank is empty.
+``rst_n`` is low. Beats leave the skid in order, each in the cycle its write launches. A
+fill's first write launches in the first cycle in which all of these hold:
+
+- its command and its first beat have both been taken in earlier cycles,
+- the last write of the previous fill has launched in an earlier cycle, and
+- its bank is empty, as it is from the cycle after the last read of its previous product
+  launches.
+
+The rest of the fill then writes one beat per cycle as beats arrive. When the skid is full,
+``ld_ready`` is high again in the cycle after the next write launches.
 
 Command port
 ------------
@@ -193,9 +201,11 @@ Command port
    * - ``[31:12]``
      - must be zero, ignored
 
-The queue holds two commands whose products have not started. ``cmd_ready`` is low when
-it is full or ``rst_n`` is low. The n-th fill since reset pairs with the n-th command since
-reset and is written into the bank that command names.
+The queue holds two commands. A command leaves it in the cycle its product's first update
+issues. For K = 1 that update is also the last, so a last update held for credits keeps its
+command in the queue. ``cmd_ready`` is low when the queue is full or ``rst_n`` is low, and it
+is high again in the cycle after a command leaves a full queue. The n-th fill since reset
+pairs with the n-th command since reset and is written into the bank that command names.
 
 Result port
 -----------
@@ -333,14 +343,17 @@ therefore returns STATUS[0] = 1, and every core reset of 4 cycles or more is ret
 least one read, whatever the polling interval. After a ring reset the synchronized level
 also reads 1 until the synchronizer has caught up.
 
-STATUS[1] is high while the seed request or its synchronized acknowledge is high.
+STATUS[1] is high while the seed request or its synchronized acknowledge is high. It rises in
+the cycle after an accepted SEED_CTRL write is decided and, with the core out of reset, falls
+five to seven ring cycles later.
 
 A SEED_CTRL write while no transfer is busy copies SEED_DATA and the tile number into the
-holding register and raises the request. The core then loads the LFSR of tile
-``u_tile_<n>`` with that seed, and STATUS[1] falls once the handshake has completed. A
-request that reaches the core while ``rst_n`` is low waits there with STATUS[1] high. The
-tile is loaded after release (see Resets at the ports), and STATUS[1] falls four to seven
-ring cycles after the load. Software polls STATUS[1] before the next SEED_CTRL write.
+holding register, and the request rises at the end of the cycle in which the write is
+decided. The core then loads the LFSR of tile ``u_tile_<n>`` with that seed, and STATUS[1]
+falls once the handshake has completed. A request that reaches the core while ``rst_n`` is
+low waits there with STATUS[1] high. The tile is loaded after release (see Resets at the
+ports), and STATUS[1] falls four to seven ring cycles after the load. Software polls
+STATUS[1] before the next SEED_CTRL write.
 
 
 Scan ports

@@ -421,8 +421,9 @@ read. The n-th fill since reset pairs with the n-th command since reset, and the
 written into the bank that its own command names. The same traffic therefore gives the same
 pairing whatever the relative timing of the two ports.
 
-- Commands wait in order in a queue of two. A command leaves the queue when its product
-  starts.
+- Commands wait in order in a queue of two. A command leaves the queue in the cycle its
+  product's first update issues. For K = 1 that update is also the last, so a last update
+  held for credits keeps its command in the queue.
 - A fill's first write waits until its command has been accepted and its bank is empty.
   Beats may wait meanwhile in the load port's two-beat skid.
 - Beat k of a fill writes address k. A fill ends with ``ld_last`` or with its 256th beat.
