@@ -224,8 +224,9 @@ module mxu_ring (
   // CORE DOMAIN
   // ==========================================================================
 
-  // This synchronizer is kept out of rst_n because the acknowledge must keep
-  // following the request while the core is in reset.
+  // This synchronizer is kept out of rst_n so that a request that arrives
+  // during the reset is seen at release, and an acknowledge can fall with its
+  // request while the core is in reset.
   mxu_sync #(.WIDTH(1), .RESET_VALUE(1'b0)) u_sync_request (
     .clk      (clk),
     .rst_n    (1'b1),
