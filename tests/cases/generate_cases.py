@@ -31,6 +31,10 @@ CORE_RESET_SEED = 7
 QUIESCE = 8
 RING_TESTS = 9
 SEED_COLLIDE = 10
+RING_PERIOD = 11
+RESET_PULSE = 12
+LONG_RESET_SEED = 13
+SHORT_RESET_SEED = 14
 
 # DRIVER MODES
 LOAD_STEADY, LOAD_GAPS, LOAD_SLOW, LOAD_AFTER_COMMAND = range(4)
@@ -144,10 +148,14 @@ class Run:
     def event(self, code, variant=0, mark=0):
         assert self.unresolved is None
         self.steps.append(EVENT << 124 | mark << 16 | variant << 8 | code)
-        if code in (CORE_RESET, CORE_RESET_IDLE, CORE_RESET_ACCESS, CORE_RESET_SEED):
+        if code in (CORE_RESET, CORE_RESET_IDLE, CORE_RESET_ACCESS, CORE_RESET_SEED, RESET_PULSE, LONG_RESET_SEED,
+                    SHORT_RESET_SEED):
             self.slice.reset()
-        if code in (RING_RESET_SEED, CORE_RESET_SEED, SEED_COLLIDE):
+        if code in (RING_RESET_SEED, CORE_RESET_SEED, SEED_COLLIDE, LONG_RESET_SEED, SHORT_RESET_SEED):
             assert self.cut is not None
+        # A request that reaches the core during rst_n stays pending and loads the tile after release.
+        if code in (LONG_RESET_SEED, SHORT_RESET_SEED) or (code == CORE_RESET_SEED and variant == 0):
+            self.slice.seed(*self.cut)
         if code == RING_RESET_SEED and variant != 0:
             self.alternate = copy.deepcopy(self.slice)
             self.alternate.seed(*self.cut)
@@ -527,13 +535,17 @@ def seed_resets():
     run.check_product([run.wrong(lambda state: state.seed(3, ~value & 0xFFFFFFFF))])
     seed(5)
 
-    # core reset during a transfer, so every LFSR at its reset value and no load after release
+    # core reset over a transfer. A request that reaches the core in reset loads the tile after release,
+    # and one loaded before the reset is not loaded again, which leaves every LFSR at its reset value.
     for variant, tile in ((0, 8), (1, 15), (2, 6)):
         seed(14)
         value = rng.getrandbits(32) | 1
         run.seed_cut(tile, value)
         run.event(CORE_RESET_SEED, variant=variant)
-        run.check_product([run.wrong(lambda state: state.seed(tile, value))])
+        if variant == 0:
+            run.check_product([run.wrong(lambda state: state.reset())])
+        else:
+            run.check_product([run.wrong(lambda state: state.seed(tile, value))])
     return run
 
 
