@@ -60,7 +60,9 @@
       "+test=seed_resets",
       "+test=ring",
       "+test=short_k",
-      "+test=normalize"
+      "+test=normalize",
+      "+test=seed_in_reset",
+      "+test=reset_status"
     ]
   },
   "spec": "doc/spec.rst",

@@ -103,6 +103,16 @@ name = "c1_timing_paired_fills"
 patch = "tests/cases/faults/c1_timing_paired_fills.patch"
 fails = "bench:run/test=pairing"
 
+[[fault]]
+name = "c4_seed_ack_in_reset"
+patch = "tests/cases/faults/c4_seed_ack_in_reset.patch"
+fails = "bench:run/test=seed_in_reset"
+
+[[fault]]
+name = "c5_unheld_reset_status"
+patch = "tests/cases/faults/c5_unheld_reset_status.patch"
+fails = "bench:run/test=reset_status"
+
 # POWER
 # The top's own cells on the workload at TT, without the tiles and SRAMs, from 14.8 mW with the stock
 # clock tree. The tiles count with their own run's figure.

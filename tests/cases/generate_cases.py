@@ -549,6 +549,57 @@ def seed_resets():
     return run
 
 
+def seed_in_reset():
+    run = Run("seed_in_reset", 11)
+    old = run.rng.getrandbits(32) | 1
+    run.seed(3, old)
+    run.check_product()
+
+    # SEED_CTRL write of tile 3 decided inside a 100-cycle rst_n loads after release
+    run.seed_cut(3, 0xCAFEBABE)
+    run.event(LONG_RESET_SEED, mark=100)
+    run.check_product([run.wrong(lambda state: state.reset()),
+                       run.wrong(lambda state: state.seed(3, old))])
+    return run
+
+
+CLOCK_PS = 1250
+
+
+def pulse_sweep(period):
+    """Width, read slot and ring-edge offset (ps) of the core reset level's rise for each reset pulse."""
+    pulses = []
+    for width in range(4, 9):
+        # The level of the previous design lasted exactly the reset. At 5,020 ps it fell between
+        # two ring edges when it rose within 20 ps after one.
+        spread = 24 if width == 4 else 5
+        offsets = [15 + (period - 30) * index // (spread - 1) for index in range(spread)]
+        offsets += [15, 20, period - 15]
+        for index, offset in enumerate(offsets):
+            pulses.append((width, (index + width) % 4, offset))
+    for slot in range(4):
+        pulses.append((4, slot, 15))
+    return pulses
+
+
+def reset_status():
+    run = Run("reset_status", 12)
+    rng = run.rng
+
+    # core resets of 4 to 8 cycles at every phase of a slower, faster and exact ring clock
+    for period in (5000, 4980, 5020):
+        run.event(RING_PERIOD, mark=period)
+        for width, slot, offset in pulse_sweep(period):
+            run.event(RESET_PULSE, variant=slot << 4 | width, mark=offset)
+
+    # SEED_CTRL write whose request reaches the core at each edge of a 4-cycle rst_n
+    for placement, tile in enumerate((5, 9, 12, 14)):
+        run.seed_cut(tile, rng.getrandbits(32) | 1)
+        run.event(SHORT_RESET_SEED, variant=placement)
+        run.check_product([run.wrong(lambda state: state.reset())])
+    return run
+
+
 def ring():
     run = Run("ring", 8)
     value = run.rng.getrandbits(32) | 1
@@ -831,7 +882,7 @@ def normalize():
 
 def main():
     for build in (workload, random_traffic, first_update, pacing, pairing, resets, seed_resets, ring, short_k,
-                  normalize):
+                  normalize, seed_in_reset, reset_status):
         run = build()
         run.write()
         print(f"{run.name}: {run.products} products, {len(run.fills)} fill beats, {len(run.steps)} steps")
