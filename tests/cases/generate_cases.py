@@ -570,8 +570,8 @@ def pulse_sweep(period):
     """Width, read slot and ring-edge offset (ps) of the core reset level's rise for each reset pulse."""
     pulses = []
     for width in range(4, 9):
-        # The level of the previous design lasted exactly the reset. At 5,020 ps it fell between
-        # two ring edges when it rose within 20 ps after one.
+        # A level that lasted only a 4-cycle reset would fall between two 5,020 ps ring edges
+        # whenever it rose within 20 ps after one, so those offsets are always included.
         spread = 24 if width == 4 else 5
         offsets = [15 + (period - 30) * index // (spread - 1) for index in range(spread)]
         offsets += [15, 20, period - 15]
