@@ -1,18 +1,19 @@
 name,figure,value
 bamberg_mxu,bench_cycles_per_k,1
-bamberg_mxu,cell_area_um2,3849.73
+bamberg_mxu,cell_area_um2,3451.09
 bamberg_mxu,core_area_um2,180159
 bamberg_mxu,die_area_um2,180322
 bamberg_mxu,excepted_endpoints,156
 bamberg_mxu,exceptions,14
-bamberg_mxu,hold_slack_ns,0.003142
+bamberg_mxu,hold_slack_ns,0.00478
 bamberg_mxu,max_delays_ns,1.25
+bamberg_mxu,own_power_mw,11.3655
 bamberg_mxu,period_ns,1.25
-bamberg_mxu,power_mw,184.374
-bamberg_mxu,setup_slack_ns,0.016602
-bamberg_mxu,synth_cells,14926
-bamberg_mxu,timed_endpoints,25710
-bamberg_mxu,wire_length_um,466795
+bamberg_mxu,power_mw,157.394
+bamberg_mxu,setup_slack_ns,0.028899
+bamberg_mxu,synth_cells,14949
+bamberg_mxu,timed_endpoints,25730
+bamberg_mxu,wire_length_um,443603
 mxu_tile,bench_cycles_per_k,1
 mxu_tile,cell_area_um2,3252.74
 mxu_tile,core_area_um2,5553.23
