@@ -364,9 +364,10 @@ segment to ``scan_out[j]`` on ``clk``. Chain 16 runs from ``scan_in[16]`` to ``s
 through the ring domain on ``ring_clk``. In ``shift`` mode both clocks run at 10 ns and
 ``scan_en`` is high. ``scan_en`` must be low in ``func`` mode.
 
-The stitched layout fixes the lengths: chains 0 to 15 hold 3,134 flops each except chain 0,
-which holds 3,133, and chain 16 holds 192, 50,335 flops in all. ``scan_out[0]`` gives the
-inverse of the data shifted in; the other 16 chains give it unchanged. A tester loads a
+The stitched layout fixes the lengths: chains 0 to 15 hold 3,134 flops each except chains 5,
+10 and 15, which hold 3,135, and chain 16 holds 193, 50,340 flops in all. ``scan_out[5]``,
+``scan_out[10]``, ``scan_out[15]`` and ``scan_out[16]`` give the inverse of the data shifted
+in, and the other 13 chains give it unchanged. A tester loads a
 chain with as many shift cycles as its length. The integration notes (Scan) list each
 chain's parts.
 

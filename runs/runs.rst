@@ -459,3 +459,25 @@ does not give the figure.
      - 1 router marker, not counted by sign-off
      - 3,471.3
      - ``2026-12-25-clock-trees.rst``
+   * - 2026-12-25
+     - ``mxu_tile``
+     - rebuilt from an empty build folder at ``b5451ce`` (flow of ``93b6dda``)
+     - GDS, **SIGNOFF PASS**, figures unchanged
+     - +68.3
+     - -
+     - +8.4 (FF)
+     - 0
+     - 0
+     - 3,252.7
+     - ``2026-12-25-top-signoff-1.2.rst``
+   * - 2026-12-25
+     - ``bamberg_mxu``
+     - ring node's seed and reset status mended, register clock slew repair in the ECO, from an empty build folder at ``b5451ce``
+     - GDS, **SIGNOFF PASS** (30 checks), figures recorded; own cells 11.37 mW
+     - +28.9
+     - -
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 3,451.1
+     - ``2026-12-25-top-signoff-1.2.rst``

@@ -14,49 +14,58 @@ northeast](runs/bamberg_mxu_routed_small.png)
 
 ## Toward release 1.2
 
-Release 1.2 plans both clock trees for power. It is not released yet: release 1.1 below is
-the current release, and its figures are the ones in the targets table. The work so far
-(`runs/2026-12-25-clock-trees.rst`):
+Release 1.2 plans both clock trees for power and mends the ring node's seed transfer and
+core reset status around `rst_n`. It is not released yet: `make release` has not run on it,
+so release 1.1 below is the current release and its figures are the ones in the targets
+table. Both levels of the 1.2 design say **SIGNOFF PASS**, from a build of commit `b5451ce`
+that started with an empty build folder (`runs/2026-12-25-top-signoff-1.2.rst`); the
+figures in this section come from that build.
 
+Changed since release 1.1:
+
+- The ring node no longer completes a seed transfer while the core is in reset. A
+  SEED_CTRL write whose request reaches the core during `rst_n` stays pending with
+  STATUS[1] high and loads its tile after release. The core side holds its reset level
+  12 `clk` cycles past `rst_n`, and the ring side keeps a seen core reset until a STATUS
+  read has returned it, so that a controller learns of every core reset of 4 cycles or
+  more (design review C4 and C5, bench runs `seed_in_reset` and `reset_status`,
+  `runs/2026-12-25-seed-reset-status.rst`). The top's RTL changed for this and was laid
+  out again; the tile's RTL did not change.
 - The tile's tree has BUFx8 leaves for up to 16 registers within 20 um, a BUFx8 and
-  BUFx12f trunk and a BUFx8 root, where the stock tree had BUFx24 leaves and BUFx16f
-  roots. Each clock gate (ICGx3) drives its leaf buffers itself, so the gated shadow
-  registers arrive with the rest (+2.3 ps at SS routed, against 14.9 ps late at global
-  route before). The hold repair margin is 12 ps instead of 20, and a power recovery at
-  global route keeps 40 ps of setup margin.
-- The tile built from commit `93b6dda` says **SIGNOFF PASS** (28 checks, figures
-  recorded in `runs/signoff.csv`): 5.98 mW on the workload at TT (7.45 mW in release
-  1.1, goal 6.3 mW), setup +68.3 ps at SS, hold +8.4 ps at FF, 801 hold cells against
-  2,437.
-- The tile's timing views are written with no output load and shifted port by port
-  against flat timing of the tile (`scripts/tile_views.py`), so no port reads hold
-  optimistic at SS, TT or FF. The top's early derate of 0.90 on the views is gone, and
-  `make view-margin` at the top finds no endpoint fed by a tile that reads more hold with
-  the views than flat (worst excess -7.8 ps at SS and -2.4 ps at FF, against +15.0 and
-  +6.7 ps in release 1.1). The clock-to-output arcs read setup optimistic by up to
-  32.0 ps at SS, because one table cannot be right on both sides.
-- The top's tree has BUFx8 leaves and a BUFx12f root, repeaters and gated roots in place
-  of an all-BUFx24 tree. The top built on the new tile (the flow of commit `f347a7c`, whose stages the stamps
-  still find current at the README's commit, with its
-  global route reserving 22% of each layer) is **not signed off**. A sign-off run without
-  `drc`, `coverage`, `mutants`, `faults` and `record` failed on clock slew alone: 124.1 ps
-  at TT (at most 60) at one register, `u_gather/gather_data[122]`, which hangs on a trunk
-  net that the slew repair split with max-length buffers, where the routed ECO does not
-  look. Its other figures: the top's own cells 11.36 mW (14.8 mW in release 1.1, goal
-  12.6 mW), the block 157.4 mW (184.4 mW), port skew 53.7 ps (56.0 ps), setup +29.9 ps
-  at SS, hold +5.2 ps at FF, static IR drop 1.05%. Flat timing of both levels met every
-  figure (whole design +20.3 ps setup at SS, +5.5 ps hold at FF).
+  BUFx12f trunk and a BUFx8 root, and each clock gate (ICGx3) drives its leaves itself.
+  The top's tree has BUFx8 leaves and a BUFx12f root, repeaters and gated roots, in place
+  of an all-BUFx24 tree (`runs/2026-12-25-clock-trees.rst`).
+- The routed ECO gives a register whose clock pin breaks the clock slew limit a leaf
+  buffer of its own, wherever its net lies in the tree. The previous top build failed on
+  one such register behind two max-length buffers; in this build none needed it.
+- The tile's timing views are written with no output load and shifted port by port against
+  flat timing of the tile (`scripts/tile_views.py`), so no port reads hold optimistic at
+  SS, TT or FF, and the top's early derate of 0.90 on the views is gone.
 - The block's LEF leaves its M9 supply pins open from the layer above, and the LEF check
   fails on a supply pin covered from above.
-- Power goals stand in both sign-off configurations: the tile at most 6.3 mW, and the
-  top's own cells (`power_mw - macro_power_mw`) at most 12.6 mW.
+- The scan shift simulation gives the flops' and latches' models a clock-to-output delay
+  of 50 ps, because a flop clocked through more zero-delay tree buffers than its chain
+  neighbour could take the neighbour's new value and hide a stage.
+- Both power goals stand in the sign-off configurations. The interface and specification
+  now give when STATUS[1] rises and falls, when the seed request rises, when a command
+  leaves the queue and when a fill's first write launches.
 
-Still to do for release 1.2: the scan shift of the top failed, its 17 chains adding up to
-one flop fewer than its 50,335 scan flops (cause not yet traced); the routed ECO must mend clock slew at
-registers on trunk nets, its extra 20 ps of hold on paths from the tiles can go now that the views are
-measured safe, the router leaves one spacing marker against `u_tile_15`'s edge (not
-counted by sign-off's routing check), and `make release` has to run from a clean checkout
-with an empty build folder. Release 1.1 rebuilds from commit `24e5771`.
+| figure | release 1.1 | release 1.2 build |
+|---|---|---|
+| tile power on the workload at TT | 7.45 mW | 5.98 mW (goal 6.3 mW) |
+| top's own cells, workload at TT | 14.8 mW | 11.37 mW (goal 12.6 mW) |
+| block power with the tiles and SRAMs | 184.4 mW | 157.4 mW |
+| tile setup at SS, hold at FF | +78.5 ps, +14.8 ps | +68.3 ps, +8.4 ps |
+| top setup at SS, hold at FF | +16.6 ps, +3.1 ps | +28.9 ps, +4.8 ps |
+| top port skew at SS, clock slew at TT | 56.0 ps, 54.5 ps | 53.3 ps, 49.1 ps |
+| top static IR drop (VDD, VSS) | 1.20%, 1.46% | 1.16%, 1.03% |
+| flat timing, whole design: setup at SS, hold at FF | +4.7 ps, +3.1 ps | +6.8 ps, +5.3 ps |
+| scan flops, chains | 50,335 in 17 chains | 50,340 in 17 chains, all found by the scan shift |
+
+Own checks on this build: the four-state reset check, both floorplan checks, the scan shift
+through all 17 chains of the routed top and all 4 of the tile, and flat timing with every
+figure met. Still to do for release 1.2: `make release` from a clean checkout, and the
+hand-off copies in `runs/handoff/`, which are still release 1.1's.
 
 ## Release 1.1
 
