@@ -74,3 +74,7 @@ Own checks
   scan flops. The earlier build's run found one stage fewer than its flops with zero-delay
   models. Whether the same zero-delay models miss a stage on this netlist was being run
   when this record was written; see the README for its outcome.
+
+.. figure:: 2026-12-25-bamberg_mxu_routed.png
+
+   The routed top of this build (``make top-pictures``), the tiles and SRAMs as outlines.
