@@ -239,7 +239,14 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
 
 ## Open items
 
-- Hold at FF passes with little room: +3.1 ps in sign-off and in flat timing, at the
+- In the release 1.2 build, hold at FF has +4.8 ps in sign-off (into `u_tile_15/op_x[3]`)
+  and +5.3 ps in flat timing, port skew has 9.2 ps of room and clock slew 10.9 ps. The
+  routed ECO still gives paths from the tiles 20 ps of extra hold margin
+  (`flow/bamberg_mxu/tile_hold.tcl`), although the shifted tile views read no endpoint
+  optimistic against flat timing in the earlier build's `make view-margin`. Lowering it
+  would save hold cells and needs another top build and sign-off, so it was left as it is.
+  `make view-margin` was not run on the 1.2 build.
+- In release 1.1, hold at FF passes with little room: +3.1 ps in sign-off and in flat timing, at the
   scan input of `u_gather/gather_data[1]`, just over the threshold trim's 3 ps margin.
   Port skew has 6.5 ps of room, clock slew 5.5 ps. Flat setup of the whole
   design is +4.7 ps at SS, since flat timing counts the port budgets from the mean of
