@@ -72,8 +72,17 @@ Own checks
 - The scan shift of the routed top passed: chains 0 to 15 hold 3,134 flops, except chains
   5, 10 and 15 with 3,135, and chain 16 holds 193, 50,340 in all, equal to the netlist's
   scan flops. The earlier build's run found one stage fewer than its flops with zero-delay
-  models. Whether the same zero-delay models miss a stage on this netlist was being run
-  when this record was written; see the README for its outcome.
+  models. The scan shift of ``271c875~1``, whose models have zero delay, was run on this
+  build's netlists too, and it found chain 1 one flop short::
+
+      scan_shift: chain 1: 3133 flops, non-inverting
+      scan_shift: FAIL, the chains hold 50339 flops but the netlist has 50340 scan flops
+
+  So the miss is the simulation race that the 50 ps clock-to-output delay removes, and no
+  flop is off the chains.
+- ``make view-margin`` passed: of the 144 top endpoints that the tiles feed, none reads more
+  hold with the tile's views than flat. The worst excess is -6.2 ps at SS and -2.3 ps at FF
+  (-7.8 and -2.4 ps in the earlier build).
 
 .. figure:: 2026-12-25-bamberg_mxu_routed.png
 

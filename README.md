@@ -45,7 +45,9 @@ Changed since release 1.1:
   fails on a supply pin covered from above.
 - The scan shift simulation gives the flops' and latches' models a clock-to-output delay
   of 50 ps, because a flop clocked through more zero-delay tree buffers than its chain
-  neighbour could take the neighbour's new value and hide a stage.
+  neighbour could take the neighbour's new value and hide a stage. With the zero-delay
+  models the scan shift of this build finds chain 1 one flop short (50,339 of 50,340), as
+  the earlier build's did; with the delay it finds every flop.
 - Both power goals stand in the sign-off configurations. The interface and specification
   now give when STATUS[1] rises and falls, when the seed request rises, when a command
   leaves the queue and when a fill's first write launches.
@@ -242,10 +244,10 @@ pytest, and `xvfb-run` (Debian's xvfb) for the layout pictures.
 - In the release 1.2 build, hold at FF has +4.8 ps in sign-off (into `u_tile_15/op_x[3]`)
   and +5.3 ps in flat timing, port skew has 9.2 ps of room and clock slew 10.9 ps. The
   routed ECO still gives paths from the tiles 20 ps of extra hold margin
-  (`flow/bamberg_mxu/tile_hold.tcl`), although the shifted tile views read no endpoint
-  optimistic against flat timing in the earlier build's `make view-margin`. Lowering it
-  would save hold cells and needs another top build and sign-off, so it was left as it is.
-  `make view-margin` was not run on the 1.2 build.
+  (`flow/bamberg_mxu/tile_hold.tcl`), although `make view-margin` on this build reads no
+  endpoint optimistic with the shifted tile views (worst excess -6.2 ps at SS, -2.3 ps at
+  FF). Lowering it would save hold cells and needs another top build and sign-off, so it
+  was left as it is.
 - In release 1.1, hold at FF passes with little room: +3.1 ps in sign-off and in flat timing, at the
   scan input of `u_gather/gather_data[1]`, just over the threshold trim's 3 ps margin.
   Port skew has 6.5 ps of room, clock slew 5.5 ps. Flat setup of the whole
