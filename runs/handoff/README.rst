@@ -2,8 +2,10 @@ Hand-off reports
 ================
 
 These files are copies of the block's reports that ``make views`` wrote into
-``build/views/bamberg_mxu`` in the release run of release 1.1 (``make release`` from a
-clean checkout of commit ``24e5771``; record in ``runs/2026-12-24-release-1.1.rst``). Each
+``build/views/bamberg_mxu`` on the release 1.2 build (the layouts built from an empty build
+folder at commit ``b5451ce`` and signed off by ``signoff run --record``; the views were
+written at commit ``c7af959``, whose flow inputs are the same; record in
+``runs/2026-12-25-top-signoff-1.2.rst``). ``make release`` has not yet run on this build. Each
 names the script that generated it and the files it read, relative to the checkout or the
 build folder; they are not edited by hand.
 
