@@ -148,7 +148,8 @@ are not planted.
    * - C5
      - A 4-cycle ``rst_n`` could pass unseen in STATUS[0]. With ``ring_clk`` at 5,020 ps and
        the core-in-reset level rising 15 ps after a ring edge, no ring edge sampled it. With
-       STATUS polled back to back, 312 of 409 resets of 4 cycles were never reported.
+       STATUS polled back to back, the bench run reset_status found 134 of its 193 resets of 4
+       to 8 cycles never reported.
      - medium
      - The core side holds the level 12 ``clk`` cycles past ``rst_n``, 16 cycles (four ring
        cycles) for the shortest reset. The ring side keeps a seen reset in a flag until a
