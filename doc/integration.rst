@@ -6,9 +6,11 @@ bamberg-mxu is delivered as a hardened L-shaped block that contains 16 instances
 hardened ``mxu_tile`` and eight SRAM macros. The chip places eight of these blocks in each
 compute core. These notes give what the chip team needs to place, connect and time it, as
 measured on the signed-off layout. Ports and protocols are in the interface specification.
-The figures come from the release run of release 1.1 (``make release`` from a clean
-checkout of commit ``24e5771``), whose ``make views`` wrote every file named here; its
-reports are also in ``runs/handoff/``.
+The figures come from the release 1.2 build. Both levels were built from an empty build
+folder at commit ``b5451ce`` and signed off by ``signoff run --record``, and ``make views``
+then wrote every file named here from that build's layouts (at commit ``c7af959``, whose flow
+inputs are the same). ``make release`` has not yet run on this build. The build's reports
+are also in ``runs/handoff/``.
 
 Outline
 =======
@@ -187,42 +189,42 @@ of the views):
      - maximum (ps)
    * - ``clk``
      - SS
-     - 50,143
-     - 432
-     - 500
-     - 612
+     - 50,147
+     - 373
+     - 446
+     - 479
    * - ``clk``
      - TT
-     - 50,143
-     - 332
-     - 391
-     - 495
+     - 50,147
+     - 289
+     - 339
+     - 371
    * - ``clk``
      - FF
-     - 50,143
-     - 275
-     - 330
-     - 431
+     - 50,147
+     - 238
+     - 280
+     - 312
    * - ``ring_clk``
      - SS
-     - 192
-     - 157
-     - 165
-     - 170
+     - 193
+     - 135
+     - 139
+     - 141
    * - ``ring_clk``
      - TT
-     - 192
-     - 116
-     - 120
-     - 123
+     - 193
+     - 96
+     - 100
+     - 103
    * - ``ring_clk``
      - FF
-     - 192
-     - 94
-     - 96
-     - 98
+     - 193
+     - 75
+     - 79
+     - 83
 
-The ``clk`` figures count the 45,184 registers of the 16 tiles and the 4,959 of the top;
+The ``clk`` figures count the 45,184 registers of the 16 tiles and the 4,963 of the top;
 SRAM clock pins are left out. The block's port budgets count from the mean.
 
 Either reset may be applied alone. The ring keeps working through a core reset, and the
@@ -268,23 +270,23 @@ between the clocks.
      - top flops
      - length
      - output
-   * - 0
-     - ``clk``
-     - 309
-     - 3,133
-     - inverted
-   * - 1 to 15
+   * - 0 to 4, 6 to 9, 11 to 14
      - ``clk``
      - 310
      - 3,134
      - not inverted
+   * - 5, 10 and 15
+     - ``clk``
+     - 311
+     - 3,135
+     - inverted
    * - 16
      - ``ring_clk``
-     - 192
-     - 192
-     - not inverted
+     - 193
+     - 193
+     - inverted
 
-The chains hold all 50,335 flops of the block. Shift runs at 10 ns with ``scan_en`` high.
+The chains hold all 50,340 flops of the block. Shift runs at 10 ns with ``scan_en`` high.
 
 Power and IR drop
 =================
@@ -300,25 +302,26 @@ sign-off reads.
      - power
      - notes
    * - block
-     - 184.4 mW
+     - 157.4 mW
      - the 16 tiles, the eight SRAMs and the top's own cells
    * - the 16 tiles
-     - 119.2 mW
-     - each counted with the 7.45 mW of the tile's own run
+     - 95.7 mW
+     - each counted with the 5.98 mW of the tile's own run
    * - the eight SRAMs
      - 50.3 mW
      - estimate, see below
    * - the top's own cells
-     - 14.8 mW
-     - 5.9 mW of it in the clock tree
+     - 11.37 mW
+     - 2.85 mW of it in the clock tree
    * - tile, in its own run
-     - 7.5 mW
-     - 2.6 mW of it in the clock tree
+     - 5.98 mW
+     - 1.23 mW of it in the clock tree
 
 The static IR-drop budget of 3% per rail is shared out as 1% in the tile and 2% in the
-block's top level, because the two drops add. The tile drops 0.24% on each rail. The top level
-drops 1.20% on VDD and 1.46% on VSS with the tiles' power counted. The 3% is taken from
-ideal supplies on the block's M9 grid, so drop in the chip grid above it comes on top.
+block's top level, because the two drops add. The tile drops 0.14% on VDD and 0.15% on
+VSS. The top level drops 1.16% on VDD and 1.03% on VSS with the tiles' power counted. The 3%
+is taken from ideal supplies on the block's M9 grid, so drop in the chip grid above it comes
+on top.
 
 Hand-off views
 ==============
@@ -406,7 +409,7 @@ OpenROAD's ``write_timing_model``. It holds one delay table for each output arc,
 follows the late path inside the block, and hold checks read that table for the early path
 too. The derates act only on the model's arcs, not on the cells and wires inside. The raw
 models therefore read optimistic. In shift mode the scan enable is timed as data on
-``clk``, and the raw model reads its setup 1,341.7 ps optimistic at SS, because the tiles'
+``clk``, and the raw model reads its setup 1,271.9 ps optimistic at SS, because the tiles'
 own views are written in functional mode and carry no path to their scan-enable pins.
 
 The hand-off views are made from the raw models by measurement (``scripts/block_views.py``,
@@ -430,25 +433,26 @@ the views than flat at 0.1 ps. The tables keep the load dependence of the raw mo
      - raw ``shift``
      - hand-off ``shift``
    * - setup at SS
-     - 88.9 (``scan_in[10]``)
+     - 70.8 (``scan_in[0]``)
      - -0.1
-     - 1,341.7 (``scan_en``)
+     - 1,271.9 (``scan_en``)
      - -0.1
    * - hold at SS
-     - 70.3 (``scan_in[8]``)
+     - 44.0 (``ld_data[75]``)
      - -0.1
-     - 70.3 (``scan_in[8]``)
+     - 44.0 (``ld_data[75]``)
      - -0.1
    * - hold at FF
-     - 34.7 (``scan_in[8]``)
+     - 27.6 (``res_ready``)
      - -0.1
-     - 34.7 (``scan_in[8]``)
+     - 27.6 (``res_ready``)
      - -0.1
 
-The table gives the worst excess over all ports in ps, measured in the release run of release 1.1
-(``bamberg_mxu/block_margin_func.txt`` and ``block_margin_shift.txt`` of the views). With
-the hand-off views the worst and median pessimism of every check, at SS, TT and FF, is
-0.1 ps, and no port reads more than 30 ps less slack than flat. The measurement holds for
+The table gives the worst excess over all ports in ps, measured on the release 1.2 build
+(``bamberg_mxu/block_margin_func.txt`` and ``block_margin_shift.txt`` of the views, with the
+``_raw`` reports beside them). With the hand-off views the worst and median pessimism of
+every check, at SS, TT and FF, is 0.1 ps, and no port reads more than 30 ps less slack than
+flat. The measurement holds for
 the context's driving cell (BUFx4) and loads (5 fF on result and scan outputs, 10 fF on
 the load and command handshakes).
 
@@ -457,12 +461,16 @@ written), ``scan_en`` in functional mode (held low) and ``cmd_data[31:12]``, whi
 in the block reads. In shift mode the scan enable is launched on ``clk``, so its arcs to
 ``ring_clk`` are not measured. The generator moves those only towards pessimism.
 
-The tile's view is measured against flat timing on the 144 top registers that the tile's
-outputs feed (``make view-margin``). With the default early derate it read 12.6 to
-15.1 ps more hold at FF and 22.3 to 29.0 ps more at SS. The block's constraints derate the
-tile's view by 0.90 on early paths, and with that the view reads at most 6.7 ps more hold
-than flat timing at FF and 15.0 ps at SS on the signed-off layout. A user of the tile's
-view can derate it the same way.
+The tile's views are shifted port by port against flat timing of the routed tile at SS, TT
+and FF (``scripts/tile_views.py``), so that no port reads hold optimistic. The block's
+constraints put no extra early derate on them. The views are measured against flat
+timing on the 144 top registers that the tile's outputs feed (``make view-margin``). On
+this build no register reads more hold with the views than flat, and the worst excess is
+-6.2 ps at SS and -2.3 ps at FF. One clock-to-output table cannot be right for both setup
+and hold, so the output arcs are made safe for hold and read setup optimistic instead, by up
+to 32.0 ps at SS on the earlier build of the same tile flow. That figure was not measured
+again on this build. Paths from the tile outputs keep at least 546.6 ps of setup at
+SS in flat timing of this build (drain paths in ``bamberg_mxu/instance_slack.txt``).
 
 Estimates
 =========
