@@ -468,8 +468,7 @@ timing on the 144 top registers that the tile's outputs feed (``make view-margin
 this build no register reads more hold with the views than flat, and the worst excess is
 -6.2 ps at SS and -2.3 ps at FF. One clock-to-output table cannot be right for both setup
 and hold, so the output arcs are made safe for hold and read setup optimistic instead, by up
-to 32.0 ps at SS on the earlier build of the same tile flow. That figure was not measured
-again on this build. Paths from the tile outputs keep at least 546.6 ps of setup at
+to 32.0 ps at SS (all 72 output edges, ``tile_views.txt`` of the tile's view folder). Paths from the tile outputs keep at least 546.6 ps of setup at
 SS in flat timing of this build (drain paths in ``bamberg_mxu/instance_slack.txt``).
 
 Estimates
