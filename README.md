@@ -65,9 +65,11 @@ Changed since release 1.1:
 | scan flops, chains | 50,335 in 17 chains | 50,340 in 17 chains, all found by the scan shift |
 
 Own checks on this build: the four-state reset check, both floorplan checks, the scan shift
-through all 17 chains of the routed top and all 4 of the tile, and flat timing with every
-figure met. Still to do for release 1.2: `make release` from a clean checkout, and the
-hand-off copies in `runs/handoff/`, which are still release 1.1's.
+through all 17 chains of the routed top and all 4 of the tile, flat timing with every figure
+met, and `make view-margin`. `make views` wrote the hand-off views of this build with their
+checks passing (no block view port optimistic, LEF check, 80 of 80 SDC groups equal), and
+`runs/handoff/` holds copies of its reports; the integration notes give this build's
+figures. Still to do for release 1.2: `make release` from a clean checkout.
 
 ## Release 1.1
 
